@@ -1,0 +1,29 @@
+export ROOT := $(CURDIR)
+THREADS ?= 4
+
+.PHONY: all lint bench check-bank-map early ci signoff clean
+
+all: bench
+
+# RTL AND BENCH
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module warta_ufd \
+	  $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") rtl/models/*.sv
+
+bench:
+	signoff run signoff/warta_ufd.toml --only lock,design,bench --out build/signoff/bench_top
+	signoff run signoff/ufd_engine.toml --only lock,design,bench --out build/signoff/bench_engine
+
+# CONTINUOUS INTEGRATION
+ci: check-bank-map bench ci-flow early check-floorplan check-floorplan-bad
+	@echo "ci: 6 passed, 0 failed"
+
+early: ci-flow
+	signoff run signoff/ufd_engine.toml --early build/ufd_engine/3_place_gp.odb --out build/signoff/early_engine
+	signoff run signoff/warta_ufd.toml --early build/warta_ufd/1_synth.v --out build/signoff/early_top
+
+-include model/model.mk
+-include flow/flow.mk
+
+clean:
+	rm -rf build/*

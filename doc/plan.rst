@@ -1,0 +1,398 @@
+Warta-UFD specification
+=======================
+
+Warta-UFD grows and merges union-find clusters for the decoder of a distance-11 surface code. It holds eight
+identical engines, each a hardened partition (``ufd_engine``, instances ``u_engine0`` to ``u_engine7``), and a top
+level (``warta_ufd``) that feeds them syndrome windows, returns their grown-edge maps in window order and masters
+the register ring. It is built in ASAP7 with ``core_clk`` at 900 MHz (1.111 ns) at the slow corner (SS, 0.63 V,
+100 C), with hold also met at the fast corner. Ports, link formats and registers are given in doc/interface.rst.
+
+Each engine decodes one window at a time. It loads the defects, grows the boundaries of odd clusters by half edges,
+merges clusters joined by fully grown edges (weighted union with path compression), and once no odd cluster is left
+it packs the fully grown edges into a map and streams it to the peeling block.
+
+Decoding graph
+--------------
+
+The graph is that of one check type of the rotated distance-11 surface code over ``R`` rounds. Its 60 detectors per
+round sit at lattice sites ``(a, b)`` with row ``a`` in 0 to 11, column ``b`` in 1 to 10 and ``a + b`` even. A data
+qubit joins the two detectors diagonal to it, so site ``(a, b)`` has spatial neighbours ``(a +- 1, b +- 1)``, and
+each detector also has a neighbour in the round before and after. Data qubits in the two outer columns meet only one
+detector, and give boundary edges at ``b = 1`` and ``b = 10``.
+
+We number sites by row and by ``c = floor((b - 1) / 2)``, which runs 0 to 4 in every row (``b = 2c + 2`` in even
+rows and ``b = 2c + 1`` in odd rows). Detector ``s = 5a + c`` of round ``t`` is vertex ``v = 60t + s``.
+
+Edge ownership
+^^^^^^^^^^^^^^
+
+Every edge is owned by exactly one of its ends, and every vertex owns at most three edges, named ``e0``, ``e1`` and
+``e2``. A vertex owns the edges towards row ``a + 1`` and towards round ``t + 1``. Each vertex beside a side of the
+lattice owns the boundary edge in the slot whose neighbour is missing. Two data qubits of an odd row meet the
+vertex at ``c = 0`` alone, and their boundary edges differ by a weight-2 stabilizer of the other type, so we merge
+them into one boundary edge.
+
+========  ===================================  ===================================  ===================
+slot      even row ``a``                       odd row ``a``                        absent when
+========  ===================================  ===================================  ===================
+e0        ``(a + 1, c)``                       ``(a + 1, c - 1)``, boundary at c = 0   odd ``a = 11``, c > 0
+e1        ``(a + 1, c + 1)``, boundary at c = 4  ``(a + 1, c)``                     ``a = 11``
+e2        ``(a, c)`` in round ``t + 1``        ``(a, c)`` in round ``t + 1``        ``t = R - 1``
+========  ===================================  ===================================  ===================
+
+The other three edges of a vertex are owned by its neighbours, which we call its owners ``m0``, ``m1`` and ``m2``:
+``m0`` owns its ``e0`` towards the vertex, and so on.
+
+========  ===================================  ===================================  ===================
+owner     even row ``a``                       odd row ``a``                        absent when
+========  ===================================  ===================================  ===================
+m0        ``(a - 1, c + 1)``                   ``(a - 1, c)``                       ``a = 0``, or even a with c = 4
+m1        ``(a - 1, c)``                       ``(a - 1, c - 1)``                   ``a = 0``, or odd a with c = 0
+m2        ``(a, c)`` in round ``t - 1``        ``(a, c)`` in round ``t - 1``        ``t = 0``
+========  ===================================  ===================================  ===================
+
+A round has 99 spatial edges between vertices, 12 boundary edges and, between rounds, 60 time edges, so 171 of the
+180 slots are used. An interior vertex has six neighbours. The reference model checks that every vertex owns at most
+three edges and that every edge has one owner.
+
+Decoding rule
+-------------
+
+Each vertex starts as a cluster of its own. A cluster is odd when it holds an odd number of defects, and it touches
+the boundary once one of its boundary edges is fully grown. A cluster is active when it is odd and does not touch the
+boundary. Every edge has a growth of 0, 1 or 2 half edges. Rounds run while an active cluster exists.
+
+1. Growth. Every vertex of an active cluster adds one half edge to each of its incident edges that is not full.
+   An edge between two vertices of active clusters grows by two, and growth stops at 2.
+2. Merge. For every edge that became full in this round, the clusters at its two ends are joined, and for every
+   boundary edge that became full, its cluster touches the boundary.
+
+Parity and the boundary flag change only in the merge step, so which vertices grow in a round is fixed at its start,
+and the result does not depend on the order in which the engine handles vertices or unions. The engine stops when
+no active cluster is left (at once for a window without defects). The grown-edge map gives, for every vertex and
+slot, whether that edge is full at the end. The number of rounds run is reported in the engine's ``ROUNDS``
+counter, and the reference model predicts both the map and the round count exactly.
+
+Vertex record
+-------------
+
+Every vertex has a 64-bit record in one of eight record banks.
+
+=========  ==========  ======  ================================================================
+bits       field       group   content
+=========  ==========  ======  ================================================================
+9:0        parent      P       handle of the parent; a root is its own parent
+20:10      size        S       vertices in the cluster (valid at a root), 1 to 1,024
+21         parity      S       odd number of defects (valid at a root)
+22         boundary    S       the cluster touches the boundary (valid at a root)
+24:23      growth e0   G       half edges grown on e0 (0, 1 or 2)
+26:25      growth e1   G       same for e1
+28:27      growth e2   G       same for e2
+29         fusion e0   G       e0 became full in this round's growth phase and is not merged yet
+30         fusion e1   G       same for e1
+31         fusion e2   G       same for e2
+63:32      reserved    G       zero
+=========  ==========  ======  ================================================================
+
+A record is written by field group, using the bank's write mask, and no unit writes a group that another unit may be
+updating at the time: expansions and the merge walk write G, unions write P and S, and path compression writes P.
+This is what keeps a compression write from erasing growth (design review, case S1). The initial record of the
+vertex with handle ``h`` has parent ``h``, size 1 and every other field 0. A defect's record has parity 1.
+
+Bank map
+--------
+
+A vertex is stored at handle ``{bank[2:0], address[6:0]}``, and a record's parent field holds handles, so a find
+step needs no hashing. For round ``t``, row ``a`` and column ``c``:
+
+- bank = (a + 3c + 3t) mod 8
+- address = 60 (t >> 3) + 5a + c for t < 16, and 120 + rank16(5a + c) for t = 16
+
+``rank16(s)`` is the number of sites ``s' < s`` with ``(a' + 3c') mod 8 = (a + 3c) mod 8``, which is at most 7.
+
+Neighbours fall in distinct banks. A step to row ``a + 1`` in the same column changes the bank by 1, a step to
+``(a + 1, c + 1)`` by 4, a step to ``(a + 1, c - 1)`` by 6 and a step to the next round by 3. So the seven banks of a
+vertex and its neighbours are ``h, h+1, h+4, h+2, h+7, h+3, h+5`` in an even row and ``h, h+6, h+1, h+7, h+4, h+3,
+h+5`` in an odd row (mod 8), in the order self, e0, e1, m0, m1, e2, m2. These are distinct, and bank ``h + 6`` is free
+in an even row and ``h + 2`` in an odd row.
+
+The map is a bijection for every window size. For t < 16, rounds ``8g`` to ``8g + 7`` at one site occupy the same
+address ``60g + s`` in banks ``h0(s) + 3t``, which are distinct since 3 is odd, and different sites have different
+addresses. Round 16 has 7 or 8 sites per bank (banks 1, 3, 4 and 6 have 8), so ``rank16`` stays within the eight
+addresses 120 to 127. ``tests/check_bank_map.py`` checks both properties exhaustively for every window of 1 to 17
+rounds. A window holds at most 17 rounds (1,020 vertices) of the 1,024 records, because a window is a whole number of
+rounds and the 18th would not fit.
+
+Engine
+------
+
+Phases
+^^^^^^
+
+An engine passes through these phases for each window. ``ufd_engine_ctrl`` sequences them and the other units
+start and report through it.
+
+1. Clear after reset. Every record of the eight banks is written with its initial value, eight records a cycle
+   (128 cycles), with ``busy`` high and ``syn_ready`` low.
+2. Idle. ``syn_ready`` is high and ``busy`` low.
+3. Load. The loader takes the window's beats, writes the record of every defect (initial value with parity 1) and
+   pushes its handle onto the first boundary list, one defect a cycle. It takes the next beat once the defects of
+   the current one are written. It counts the defects into the active-cluster counter.
+4. Growth rounds. Each round has a growth phase and a merge phase, described below. A round starts only if the
+   active-cluster counter is nonzero, so a window without defects goes straight to packing.
+5. Pack and clear. The window drains first. The streamer then reads every record address of all eight banks
+   (eight records a cycle), writes the initial value back, and packs the three full-edge bits of each vertex into
+   the two list macros as map words (``6R`` words of 30 bits). This takes 128 cycles, plus 60 for round 16 when the
+   window has 17 rounds.
+6. Stream. The streamer sends ``ceil(3R / 2)`` beats, two map words a cycle (one from each list macro), so a beat
+   every two cycles. After the last beat is accepted the engine counts the window and returns to idle.
+
+A window costs about ``6`` (load at 2%) + growth rounds + ``128`` (pack) + ``36`` (stream) cycles in one engine.
+
+Memory access
+^^^^^^^^^^^^^
+
+Each bank (``ufd_bank_ram``, 128 x 64, one read and one write port on ``core_clk``, bit write mask) takes one read
+and one write a cycle. A read whose address is sampled on the edge that ends cycle ``k`` returns its data in cycle
+``k + 1``. A read and a write of one address sampled on the same edge return the old value.
+
+In the clear, load and pack phases the loader or the streamer owns the banks' ports directly. In the growth and
+merge phases, ``ufd_crossbar`` grants each bank's read port to one requester a cycle in fixed priority and returns
+the data through an 8:1 mux per requester port, and every write goes through the forwarding window in
+``ufd_find``.
+
+=========  ===============================  ================================================
+phase      read requesters, by priority     writers into the window
+=========  ===============================  ================================================
+growth     expansion (4 reads, all or none), expansion (up to 4 records, group G), compression
+           root find (1 read)                (1 record, group P)
+merge      merge walk (4 reads, all or none), merge walk (up to 4 records, group G), union
+           union (up to 2 reads)             (loser's P and winner's S)
+=========  ===============================  ================================================
+
+Forwarding window
+^^^^^^^^^^^^^^^^^
+
+The window holds every write that is not yet in its bank. It has ``FWD_DEPTH`` entries (``ufd_pkg``, 16 planned, 8
+to 24 accepted), each a handle, a 3-bit group mask (P, S, G) and 64 bits of data. There is at most one entry per
+handle.
+
+- Insert. A write issued in cycle ``k`` enters at the end of ``k``. If an entry for its handle exists and is not
+  draining in ``k``, the write merges into it: its groups' bits are replaced and its groups are added to the mask.
+  Otherwise it takes a free entry. Writes to one handle in one cycle come from different groups and merge into one
+  entry.
+- Drain. In each cycle every bank that has entries writes its lowest-numbered entry to the SRAM, with the write
+  mask of that entry's groups, and the entry is freed at the end of the cycle.
+- Read. A read issued in cycle ``k`` returns, for each group, the youngest value written by a write issued in a
+  cycle up to ``k + 1``. Entries present in cycle ``k`` are compared in cycle ``k`` (the early compare) and the
+  matching entry's data is captured then, so an entry that drains and is replaced afterwards does not change the
+  result. Writes issued in cycles ``k`` and ``k + 1`` are compared in cycle ``k + 1`` (the late compare), the
+  second straight from the writer.
+- Full. A writer that finds too few free entries for its new handles does not issue that cycle (see the stall
+  rules). Because entries drain every cycle and a cycle inserts at most six writes, a window of 8 or more always
+  makes progress.
+
+In cycle ``k + 1`` the data path of a read is the SRAM clock-to-output, the late compare's select, the crossbar mux
+and setup. The address compares of the early compare are off that path.
+
+Growth phase
+^^^^^^^^^^^^
+
+The growth unit (``ufd_growth``) reads the current boundary list in order. Each listed vertex passes two pipelines.
+
+The root find (``ufd_find``) runs ahead of the expansions and resolves the vertex's root status (parity and
+boundary flag of its root). It reads the vertex's record. A root gives its own status. Otherwise the root status
+cache (``ufd_growth``, 8 entries, keyed by handle, flushed at the start of every growth phase) is looked up with the
+parent. On a miss the find walks the parent chain, one read per step, until it reads a root, and fills the cache
+with the root and with the parent that missed. It then writes the root into the vertex's parent field (group P) if
+the parent was not already the root. This compression write is dropped when the window has no room that cycle.
+Finds complete in list order and their results wait in an 8-entry queue, where each stays until its expansion has passed S2. Parent and status do not change in a
+growth phase except by compression, which keeps every vertex in its cluster, so a find may read a record that an
+expansion is about to update.
+
+The expansion of a vertex ``v`` runs in three stages.
+
+1. Issue (S0). The handles of ``v`` and its owners ``m0``, ``m1``, ``m2`` are read in one cycle. They lie in four
+   distinct banks, and the expansion issues only when all four read ports are granted.
+2. SRAM (S1). Data passes the crossbar and the forwarding compares.
+3. Update (S2). The four records are registered at the start of S2. If the root status says active, every existing
+   incident edge that is not full gains a half edge, and an edge that becomes full sets its fusion bit in its owner's
+   record. The changed records are written (group G) in the same cycle. The vertex is pushed onto the next list if it
+   still has an incident edge that is not full, unless it is an untouched vertex (its own root, size 1, parity 0).
+   Every neighbour across an edge that became full in this expansion is pushed too (a boundary edge has none).
+   Whether the vertex was active or not, it is counted in ``EXPANSIONS``.
+
+An expansion issues every cycle. The next expansion reads in S0 and S1 while the previous one writes in S2, and
+the late compare hands it the write, so two expansions that share a record need not wait for each other. This
+replaces an in-flight record table (design review, case S4). S2 does not wait for a find, because the status comes
+from the queue before issue. S2 stalls only when the window or the push staging register lacks room, and then the
+expansions in S0 and S1 are squashed and issued again after it, from the vertices kept in the find queue.
+
+Pushes and the next list
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A next-list flag per vertex (``ufd_growth``, eight arrays of 128 flops, one per bank, cleared at the start of each
+growth phase) drops a second push of one vertex in a round. The seven vertices that an expansion can push lie in
+distinct banks, so each array sees at most one test-and-set a cycle. Keeping the flag out of the record lets an
+expansion test the flags of the neighbours whose records it does not read (design review, case S3).
+
+Pushes enter a six-entry staging register, and the boundary queue writes three handles per list word, one word a
+cycle. An expansion pushes at most six vertices (when all six edges become full, the vertex itself is not pushed),
+so an expansion that pushes more than three stalls the next for one cycle per extra word.
+
+Merge phase
+^^^^^^^^^^^
+
+The merge walk passes the same current list again, with the same three stages as an expansion and the same four
+reads. In S2 it clears every fusion bit it finds (group G) and sends a union request for each fused edge to the
+union unit's 8-entry request queue: ``(v, u)`` for an edge between ``v`` and ``u``, and ``(v, boundary)`` for a
+boundary edge. An edge marked in one record is seen by the walk of whichever end comes first, and the bit is clear
+for the second, so each fusion gives one request. S2 stalls when the request queue has fewer than six free entries
+or the window lacks room, with the same squash as in the growth phase.
+
+The union unit (``ufd_union``) takes requests in order and commits them in that order.
+
+1. Issue (U0). It reads ``x``, unless ``x`` equals the previous request's ``x``, and ``y``, unless the request is a
+   boundary request.
+2. SRAM (U1).
+3. Commit (U2). When both records read are roots, or ``x``'s root comes from the result register, the union
+   commits in this cycle. If the roots are equal nothing is written. Otherwise the root with the larger size wins
+   (the smaller handle on a tie), the loser's parent becomes the winner (group P), and the winner gets the sum of the
+   sizes, the exclusive-or of the parities and the or of the boundary flags (group S). A boundary request sets the
+   boundary flag of ``x``'s root. The result register keeps the winner's handle and its new size, parity and
+   boundary flag. If a record read is not a root, the union reads its parent instead (one more U0 to U2 pass per
+   step) and the next request, already in U0 or U1, is squashed and issued again.
+
+The next union issues in the cycle before this one commits, so its reads in U1 see the commit's writes through the
+late compare, and it commits against the current size, parity and boundary flag of its roots. This is the commit
+test of the plan in another form, and it is why a union never uses the fields of a root from an earlier read
+(design review, case S2). When requests share ``x`` (the fusions of one walked vertex), the later ones take
+``x``'s root from the result register and do not wait for a find.
+
+The union unit keeps the active-cluster counter: each commit adds the activity of the new root and subtracts that of
+the two old ones (active means parity 1 and boundary 0). The merge phase ends when the walk has passed the list, the
+request queue is empty and the last commit is written. A new round starts if the counter is nonzero, otherwise the
+engine packs.
+
+Stall and bypass rules
+^^^^^^^^^^^^^^^^^^^^^^
+
+These are all the stalls and bypasses of the pipelines, and the pipeline model checks exactly these.
+
+- A read waits while a requester of higher priority holds its bank's read port in that cycle. An expansion or walk
+  step issues only with all four reads granted.
+- An expansion or walk step stalls in S2 when the window has too few free entries for its new handles, or the push
+  staging register (growth) or the request queue (merge) has too little room. Younger steps in S0 and S1 are squashed
+  and issued again.
+- A union that finds a non-root reads the parent next, and the younger union in flight is squashed and issued again.
+- A union whose ``x`` equals the previous request's ``x`` takes the root from the result register.
+- A read returns the youngest write to its record issued up to its SRAM cycle, group by group.
+- A compression write is dropped when the window has no room.
+
+Boundary list
+^^^^^^^^^^^^^
+
+The list is a sequence of handles, three to a 32-bit word (bits 9:0, 19:10 and 29:20), in one list macro (256
+words, 768 handles). ``ufd_boundary_queue`` reads the current list from one macro, at most one word a cycle, and
+writes the next list into the other, at most one word a cycle. At the end of a round the macros swap. The loader
+writes the first list.
+
+A vertex is pushed at most once per round, so a window of 12 rounds (720 vertices) never fills a list. A larger
+window can, and so can a load with more than 768 defects. When a push finds the next list full, it is dropped and the
+overflow flag is set, and the next round is a scan round: the growth unit then takes every vertex of the window in
+vertex order in place of the list, for both its growth and its merge phase. A scan round gives the same result as a
+listed round, since a vertex that is not on a cluster's boundary changes nothing, so no vertex is lost. Pushes during
+a scan round build the next list as usual. STATUS bit 2 records that a scan round was needed.
+
+Loader
+^^^^^^
+
+``ufd_loader`` is the syndrome link slave. It finds the set bits of each beat one per cycle in vertex order, maps
+each vertex to its handle (``ufd_bank_hash``), writes its record and pushes it. It checks the round count and the
+position of ``syn_last`` and sets the header error flag as doc/interface.rst states.
+
+Streamer
+^^^^^^^^
+
+``ufd_streamer`` packs and streams the map. Address ``60g + s`` of all eight banks holds site ``s`` of rounds ``8g``
+to ``8g + 7``, so reading one address a cycle for ``s = 0`` to 59 feeds eight lanes, one per round, each with the
+three full-edge bits of its round's next site. Each lane gathers ten sites (30 bits) into a map word. The eight
+words of a group of ten sites go to an outbox and are written two a cycle, one into each list macro, word ``w`` at
+address ``w >> 1`` of macro ``w & 1``. Round 16 is read site by site from bank ``(a + 3c) mod 8`` at address ``120 +
+rank16(s)`` on one lane. Every record read is written back with its initial value in the same pass, including the
+addresses that no vertex of this window uses.
+
+When the collector grants the link, the streamer reads word pairs from both macros and sends a beat every two cycles.
+
+Top
+---
+
+- ``ufd_link_stage`` is a two-entry skid buffer with registered valid, ready, last and data. Each engine link
+  crosses one stage per direction (16 stages), and the top's two ports have one stage each (``u_syn_port``,
+  ``u_edge_port``). Every stage sits in the south strip.
+- ``ufd_dispatch`` takes a window's first beat from ``u_syn_port``, chooses the first engine after the last one
+  chosen (in index order, wrapping) that is enabled by ``DISPATCH_MASK``, does not hold a window and does not
+  report ``busy``, and records it in the order queue (eight entries). The window's beats then go to that engine's
+  stage until ``syn_last``. With no engine free, the first beat waits.
+- ``ufd_collect`` connects the stage of the engine at the head of the order queue to ``u_edge_port`` and holds every
+  other engine's link stalled. When that map's last beat passes, it pops the queue and the engine is free again.
+- ``ufd_ring_master`` registers the external ring input, passes words through the top's register node and the
+  engines (0, 1, 2, 3, 7, 6, 5, 4), and registers the result onto ``ring_out``. Each hop is a direct wire on
+  ``ring_clk``.
+- ``ufd_reset_sync`` for each domain sits next to its pin. The top registers the synchronized core reset once more
+  for each engine row, and each engine registers it again at its port.
+
+The top is about 15,000 cells, most of them in the link stages (16 links of about 130 bits, two entries each).
+
+Crossings
+^^^^^^^^^
+
+Every signal that crosses between ``core_clk`` and ``ring_clk`` passes a ``ufd_sync`` (two flops per bit):
+counters in Gray code, flags as levels, and the flag clear as a toggle. The dispatch mask crosses bit by bit as
+levels, because each bit is meaningful alone. Every crossing is bounded by ``set_max_delay`` of 1.0 ns with hold
+cut.
+
+Resets, clock gating and scan
+-----------------------------
+
+A reset of one domain alone does what doc/interface.rst states. All resets inside the design are synchronous, and
+only the reset synchronizers take the raw pins, because ASAP7's scan flop has no asynchronous reset.
+
+Register groups that load under an enable are clock gated through ``ufd_clock_gate`` (ICGx1 with its test enable on
+``scan_en``): window entries, lane and outbox words, link-stage entries and wide pipeline registers. Every gate's
+enable is forced on while its domain's reset is asserted, because otherwise a gated flop with a reset sees no edge
+during reset and keeps a stale value, such as a window valid bit after a scan shift (design review, R8).
+
+In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. Every flop is a scan flop, chains hold at most
+300 flops and never mix clock domains, so no lockup latch is needed, and no chain ends on a synchronizer's first
+stage. The chains are stitched by placement after synthesis.
+
+Clocking
+--------
+
+``core_clk`` enters at the centre of the south edge and ``ring_clk`` on the west. Insertion delay is budgeted 245 ps
+from the clock pin to each partition's clock pin and 350 ps inside a partition (595 ps flat). We plan 300 ps inside
+and 220 ps at the top, leaving 75 ps in hand. Skew must stay within 80 ps inside a partition and 100 ps between
+communicating flops and SRAM pins across a boundary.
+
+Inside a partition the SRAM clock pins hang on the register tree, not on a separate macro tree, and are aimed 20 to
+40 ps ahead of the register mean. This helps the SRAMs' 50 ps input hold and the read path alike, and stays inside
+the skew window. The top's own flops are delayed to the partitions' mean internal arrival. Each partition's
+constraints carry the latency its own tree achieves, and the top's tree balances to it.
+
+Floorplan
+---------
+
+The floorplan, its derived sizes and margins, the pin plan and the partition's port budgets are in
+doc/floorplan_notes.rst.
+
+Verification
+------------
+
+The reference model (``model/ufd_model.py``) gives each window's map and round count exactly, and
+``tests/gen_cases.py`` writes the cases in ``tests/cases/``. The self-checking testbench (``tb/``) drives the top
+from those cases and checks every beat and the ring counters. One of its runs is the sustained workload, which prints
+``FIGURE window_cycles`` (mean cycles from a window's first accepted syndrome beat to its last accepted map beat) and
+``FIGURE expansions_per_cycle``, and gives the activity for power. The pipeline and dispatch protocols are
+model-checked (doc/models.rst), and their counterexamples are bench cases. The tests and the findings they cover are
+listed in doc/design_review.rst.
