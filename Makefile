@@ -15,14 +15,14 @@ bench:
 	signoff run signoff/ufd_engine.toml --only lock,design,bench --out build/signoff/bench_engine
 
 # CONTINUOUS INTEGRATION
-ci: check-bank-map bench ci-flow early check-floorplan check-floorplan-bad
-	@echo "ci: 6 passed, 0 failed"
+ci: check-bank-map check-model bench ci-flow early check-floorplan check-floorplan-bad
+	@echo "ci: 7 passed, 0 failed"
 
 early: ci-flow
 	signoff run signoff/ufd_engine.toml --early build/ufd_engine/3_place_gp.odb --out build/signoff/early_engine
 	signoff run signoff/warta_ufd.toml --early build/warta_ufd/1_synth.v --out build/signoff/early_top
 
--include model/model.mk
+include model/model.mk
 -include flow/flow.mk
 
 clean:

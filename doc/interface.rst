@@ -129,14 +129,14 @@ bits           content of grown-edge beat n
 32k+31:32k+30  zero
 =============  ==========================================================================
 
-Words at or beyond ``6 R`` are zero. An edge that does not exist (plan, decoding graph) always reads 0.
+Words at or beyond ``6 R`` (in the last beat when ``R`` is odd) are sent as zero. An edge that does not exist (plan, decoding graph) always reads 0.
 
 Order and throughput
 ^^^^^^^^^^^^^^^^^^^^
 
-Maps leave in the order in which their windows' first beats were accepted. Any number of windows may be in the
-subsystem, up to one per engine, and ``syn_ready`` is low while every engine that the dispatch mask enables holds a
-window. An engine that finishes early holds its map until every earlier window's map has been sent.
+Maps leave in the order in which their windows' first beats were accepted. Each engine holds at most one window.
+While every engine that the dispatch mask enables holds a window, the top's port stage still takes up to two beats
+of the next window, and ``syn_ready`` then stays low until an engine is free. An engine that finishes early holds its map until every earlier window's map has been sent.
 
 The sustained workload (windows of 12 rounds with 2% of vertices defective, offered back to back, ``edge_ready``
 always high) must average at most 800 core cycles from a window's first accepted syndrome beat to its last

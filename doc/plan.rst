@@ -28,9 +28,9 @@ Edge ownership
 
 Every edge is owned by exactly one of its ends, and every vertex owns at most three edges, named ``e0``, ``e1`` and
 ``e2``. A vertex owns the edges towards row ``a + 1`` and towards round ``t + 1``. Each vertex beside a side of the
-lattice owns the boundary edge in the slot whose neighbour is missing. Two data qubits of an odd row meet the
-vertex at ``c = 0`` alone, and their boundary edges differ by a weight-2 stabilizer of the other type, so we merge
-them into one boundary edge.
+lattice owns the boundary edge in the slot whose neighbour is missing. A vertex at ``c = 0`` of an odd row, or at
+``c = 4`` of an even row, meets two outer data qubits (one in the first and last rows). Their boundary edges differ
+by a weight-2 stabilizer of the other type, so we merge them into one boundary edge.
 
 ========  ===================================  ===================================  ===================
 slot      even row ``a``                       odd row ``a``                        absent when
@@ -188,9 +188,10 @@ handle.
   matching entry's data is captured then, so an entry that drains and is replaced afterwards does not change the
   result. Writes issued in cycles ``k`` and ``k + 1`` are compared in cycle ``k + 1`` (the late compare), the
   second straight from the writer.
-- Full. A writer that finds too few free entries for its new handles does not issue that cycle (see the stall
-  rules). Because entries drain every cycle and a cycle inserts at most six writes, a window of 8 or more always
-  makes progress.
+- Full. An entry freed by a drain in cycle ``k`` can be taken by a write issued in ``k + 1``, not in ``k``. Room is
+  given in the order expansion or walk step, then union, then compression. A writer that finds too few free entries
+  for its new handles does not write that cycle (see the stall rules). Because entries drain every cycle and a cycle
+  inserts at most six writes, a window of 8 or more always makes progress.
 
 In cycle ``k + 1`` the data path of a read is the SRAM clock-to-output, the late compare's select, the crossbar mux
 and setup. The address compares of the early compare are off that path.
@@ -204,8 +205,9 @@ The root find (``ufd_find``) runs ahead of the expansions and resolves the verte
 boundary flag of its root). It reads the vertex's record. A root gives its own status. Otherwise the root status
 cache (``ufd_growth``, 8 entries, keyed by handle, flushed at the start of every growth phase) is looked up with the
 parent. On a miss the find walks the parent chain, one read per step, until it reads a root, and fills the cache
-with the root and with the parent that missed. It then writes the root into the vertex's parent field (group P) if
-the parent was not already the root. This compression write is dropped when the window has no room that cycle.
+with the root and with the parent that missed. After a walk it then writes the root into the vertex's parent field
+(group P), and after a cache hit it writes nothing, since the cache gives no root handle. This compression write is
+dropped when the window has no room that cycle, and the growth phase ends only after it has been written or dropped.
 Finds complete in list order and their results wait in an 8-entry queue, where each stays until its expansion has passed S2. Parent and status do not change in a
 growth phase except by compression, which keeps every vertex in its cluster, so a find may read a record that an
 expansion is about to update.
@@ -237,8 +239,9 @@ distinct banks, so each array sees at most one test-and-set a cycle. Keeping the
 expansion test the flags of the neighbours whose records it does not read (design review, case S3).
 
 Pushes enter a six-entry staging register, and the boundary queue writes three handles per list word, one word a
-cycle. An expansion pushes at most six vertices (when all six edges become full, the vertex itself is not pushed),
-so an expansion that pushes more than three stalls the next for one cycle per extra word.
+cycle. An expansion pushes at most six vertices (when all six edges become full, the vertex itself is not pushed).
+An expansion whose pushes do not fit in the room left after this cycle's word stalls in S2, with the squash below, so
+a run of expansions that each push more than three vertices proceeds at about one list word a cycle.
 
 Merge phase
 ^^^^^^^^^^^
@@ -253,14 +256,17 @@ or the window lacks room, with the same squash as in the growth phase.
 The union unit (``ufd_union``) takes requests in order and commits them in that order.
 
 1. Issue (U0). It reads ``x``, unless ``x`` equals the previous request's ``x``, and ``y``, unless the request is a
-   boundary request.
+   boundary request. When both banks are granted the two reads issue together, otherwise one at a time, ``x``
+   first, and the union goes on when both records are registered.
 2. SRAM (U1).
-3. Commit (U2). When both records read are roots, or ``x``'s root comes from the result register, the union
-   commits in this cycle. If the roots are equal nothing is written. Otherwise the root with the larger size wins
+3. Commit (U2). When ``y``'s record is a root and ``x``'s record is a root or ``x``'s root comes from the result
+   register, the union commits in this cycle, provided the window has room for its writes. Without room it holds in
+   U2, and the younger union is squashed and issued again. If the roots are equal nothing is written. Otherwise the root with the larger size wins
    (the smaller handle on a tie), the loser's parent becomes the winner (group P), and the winner gets the sum of the
    sizes, the exclusive-or of the parities and the or of the boundary flags (group S). A boundary request sets the
-   boundary flag of ``x``'s root. The result register keeps the winner's handle and its new size, parity and
-   boundary flag. If a record read is not a root, the union reads its parent instead (one more U0 to U2 pass per
+   boundary flag of ``x``'s root. The result register keeps the root that ``x`` belongs to after the commit
+   (the winner, the common root when the roots were equal, or ``x``'s root after a boundary request) with its
+   current size, parity and boundary flag. If a record read is not a root, the union reads its parent instead (one more U0 to U2 pass per
    step) and the next request, already in U0 or U1, is squashed and issued again.
 
 The next union issues in the cycle before this one commits, so its reads in U1 see the commit's writes through the
