@@ -135,8 +135,9 @@ Order and throughput
 ^^^^^^^^^^^^^^^^^^^^
 
 Maps leave in the order in which their windows' first beats were accepted. Each engine holds at most one window.
-While every engine that the dispatch mask enables holds a window, the top's port stage still takes up to two beats
-of the next window, and ``syn_ready`` then stays low until an engine is free. An engine that finishes early holds its map until every earlier window's map has been sent.
+Between windows ``syn_ready`` is low while every engine that the dispatch mask enables holds a window, so the first
+beat of a window is accepted only when an engine is free for it. Within a window it follows the chosen engine's
+link stage. An engine is free again once its map's last beat has left the ``edge_*`` pins. An engine that finishes early holds its map until every earlier window's map has been sent.
 
 The sustained workload (windows of 12 rounds with 2% of vertices defective, offered back to back, ``edge_ready``
 always high) must average at most 800 core cycles from a window's first accepted syndrome beat to its last

@@ -60,7 +60,8 @@ dense          11        R = 12 at 10%, 30% and 60% and with every vertex a defe
                          longer than ``9R`` handles
 full           1         R = 17 with all 1,020 vertices defects (the load list overflows)
 malformed      19        round count 0, 25, 31 and 20, ``syn_last`` early and late, ignored bits set
-backlog        12        eight slow windows that hold every engine, then short windows behind them
+backlog        12        eight slow windows that hold every enabled engine, then short windows that
+                         wait with ``syn_ready`` low
 =============  ========  ==============================================================================
 
 The odd-R windows of ``dense`` leave list data at address ``3R`` of both list macros, where the two padding words
@@ -87,21 +88,42 @@ Dispatch model
 ``DISPATCH_MASK``, the order queue, two engines with a link stage in each direction, the collector, ``u_edge_port``
 and a sink. Every link stage is a two-entry queue. A window has one or two syndrome beats and one or two map beats,
 chosen freely, and the length of its map travels in its first beat as R does. An engine finishes decoding at any
-time, so engines finish in any order, and its ``busy`` register follows its state one step late. The ring may
-write any nonzero mask twice at any time.
+time, so engines finish in any order, and its ``busy`` register follows its state one step late.
 
-A component that receives a message its state does not expect stops the check: a dispatcher that is idle and
-sees a beat that is not a first beat, or sees a first beat inside a window, an engine that receives a beat of
-another window or out of order, or any beat while it decodes or streams, and a map beat at the head engine that
-belongs to another window. The sink checks that maps leave in window order with ``edge_last`` on the right beat.
-The invariants state that an engine holds at most one window and a window one engine, that the held flags match
-the order queue, that an engine that is not idle holds the window it decodes, and that the queue is in window
-order. A stuck state is a deadlock, and the liveness property requires that every state can still return all
-three maps.
+The source sends a first beat only while an engine that the mask enables neither holds a window nor reports
+``busy``, and while no earlier window still waits for its engine or its route. Inside a window it sends whenever
+``u_syn_port`` has room, so ``syn_ready`` then follows the chosen engine's link stage. The engine is chosen in a
+later step with the mask of that step, and the window keeps it. A mask write in between therefore moves the window
+to an engine that the new mask enables, or makes it wait until one is free. The route opens once the beats of the
+window before have left ``u_syn_port``. The order queue pops when a map's last beat leaves ``u_edge_port``, and the
+engine is free one step later, as ``holding`` is a register in the RTL. The ring may write any mask twice at any
+time. Only the last write must be nonzero, because a zero mask holds every later window for ever.
+
+A component that receives a message its state does not expect stops the check: a route that starts on a beat that
+is not a first beat or sees a first beat inside a window, an engine that receives a beat of another window or out
+of order, or any beat while it decodes or streams, and a map beat at the head engine that belongs to another
+window. The sink checks that maps leave in window order with ``edge_last`` on the right beat. The invariants are:
+
+- No first beat is accepted while no enabled engine is free. The mask at acceptance is kept as a ghost, and an
+  engine that it enables must be free for as long as the window waits for its choice.
+- Every window in the top waits for its choice or is in the order queue, and there are no more of them than
+  engines.
+- An engine holds at most one window and a window one engine.
+- An engine that is busy or has beats in its link stages is in the order queue and held.
+- An engine that is not idle decodes the window that the queue gives it, and the queue is in window order.
+
+A stuck state is a deadlock, and the liveness property requires that every state can still return all three maps.
+Cover statements make the run fail unless ``syn_ready`` is seen low between windows with the mask at ``0x1`` and
+engine 0 holding a window and with the mask at 0, a window waits for its engine after a mask write, a window goes
+to an engine that was enabled only after its first beat was taken, an engine is chosen while the beats of the
+window before are still routed, an idle engine stays held while its last map beat is in ``u_edge_port``, and a map
+waits behind an older one.
 
 The model leaves out beat contents, header errors (only the position of ``syn_last`` matters to the top), the
-clear after reset, both resets, the ring and cycle timing. It never writes a mask of zero, because the top then
-holds every window by design.
+clear after reset, both resets, the ring and cycle timing. Taking a beat and writing the mask are separate steps.
+Because ``syn_ready`` is a register, the RTL can take a first beat one cycle after the mask has changed, which the
+model covers as a write that arrives just after the beat. The choice, the push into the order queue and setting
+``holding`` are one step, although the RTL pushes a cycle later.
 
 Pipeline model
 --------------
@@ -186,14 +208,16 @@ or one that the model shows to be equivalent.
 Fault runs
 ----------
 
-``make model`` also builds five broken variants (``FAULT`` in each file) on one thread, and each must fail with
+``make model`` also builds six broken variants (``FAULT`` in each file) on one thread, and each must fail with
 its own message.
 
 ==========  =========================================================  =======================================
 model       fault                                                      failing check
 ==========  =========================================================  =======================================
-dispatch    the dispatcher ignores whether an engine holds a window    a free engine still has a window
+dispatch    the choice ignores whether an engine holds a window        a free engine still has a window
 dispatch    the collector takes a map beat from any engine             map beat belongs to another window
+dispatch    the port takes a first beat with no free engine            no first beat is accepted while no
+                                                                       enabled engine is free
 pipeline    no late compare                                            read misses the youngest write
 pipeline    compression writes the whole record                        growth lost in a growth phase
 pipeline    no next-list flag                                          vertex listed twice
@@ -202,22 +226,24 @@ pipeline    no next-list flag                                          vertex li
 Results
 -------
 
-Both models pass on four threads. Times are wall-clock on a loaded 15-core machine, and each verifier compiles in about
-20 seconds. Most of the pipeline time goes to the liveness proof after a 3-second search.
+Both models pass on two threads (``make model MODEL_THREADS=2``). Times are wall-clock on a loaded 15-core machine.
+The dispatch verifier compiles in about 3 seconds and the pipeline verifier in about 20. Most of the pipeline time
+goes to the liveness proof after a 6-second search.
 
 ==========  ==========  ===========  ===========
 model       states      rules fired  check time
 ==========  ==========  ===========  ===========
-dispatch    139,237     673,620      2 s
-pipeline    441,955     882,063      16 s
+dispatch    88,408      394,234      2 s
+pipeline    441,955     882,063      17 s
 ==========  ==========  ===========  ===========
 
 Counterexamples
 ^^^^^^^^^^^^^^^
 
-The dispatch model gives one counterexample to the interface, not to the plan. With the mask at ``0x1`` and engine 0
-holding window 0, the first beat of window 1 is accepted into ``u_syn_port`` (trace: window 0 and window 1 sent,
-mask written to 1, window 0 dispatched). The skid buffer of ``u_syn_port`` takes up to two beats after every enabled
-engine holds a window, so ``syn_ready`` falls only once it is full. ``tests/cases/backlog.hex`` sends eight slow
-windows and then short ones, so the bench can check the order of maps and ``syn_ready`` while windows wait at the
-port.
+The dispatch model gave one counterexample to an earlier interface, which let the two-entry ``u_syn_port`` take
+up to two beats of a new window while every enabled engine held a window. With the mask at ``0x1`` and engine 0
+holding window 0, the first beat of window 1 was accepted (trace: window 0 and window 1 sent, mask written to 1,
+window 0 dispatched). The interface now keeps ``syn_ready`` low between windows in that state, the model checks it
+with the first invariant, and fault 3 brings the old port back. ``tests/cases/backlog.hex`` stays as the directed
+case. It sends slow windows and then short ones, and with the mask at ``0x1`` ``syn_ready`` must stay low after
+the first window's last beat until its map has left the edge pins.

@@ -6,7 +6,8 @@ const
   MASK_WRITES: 2;
 
   -- 0 for the design; a deliberate fault otherwise
-  --   1: the dispatcher ignores whether an engine holds a window, 2: the collector takes any engine's map
+  --   1: the choice ignores whether an engine holds a window, 2: the collector takes any engine's map,
+  --   3: the syndrome port takes a first beat with no free engine
   FAULT: 0;
 
 type
@@ -47,17 +48,23 @@ var
 
   -- dispatcher
   syn_port: stage_t;
+  choosing: boolean;
+  choice_window: window_t;                     -- ghost
+  accept_mask: array [engine_t] of boolean;    -- ghost, the mask when the first beat was taken
+  pending: boolean;
+  pending_engine: engine_t;
   routing: boolean;
   route_engine: engine_t;
+  route_fresh: boolean;
   last_chosen: engine_t;
   mask: array [engine_t] of boolean;
   mask_writes: 0..MASK_WRITES;
+  held: array [engine_t] of boolean;
 
   -- order queue and collector
   order_count: 0..ENGINES;
   order_engine: array [0..ENGINES-1] of engine_t;
   order_window: array [0..ENGINES-1] of window_t;   -- ghost, for the data check
-  held: array [engine_t] of boolean;
   edge_port: stage_t;
 
   -- engines
@@ -97,9 +104,33 @@ begin
   undefine s.entry;
 end;
 
+-- ENGINE STATE
+
+function queued(e: engine_t): boolean;
+begin
+  return exists i: 0..ENGINES-1 do i < order_count & order_engine[i] = e end;
+end;
+
+function has_window(e: engine_t): boolean;
+begin
+  return queued(e) | engine[e].state != IDLE | syn_stage[e].count > 0 | edge_stage[e].count > 0;
+end;
+
+-- SYNDROME PORT ENABLE
+
+function free_engine_enabled(): boolean;
+begin
+  return exists e: engine_t do mask[e] & !held[e] & !busy[e] end;
+end;
+
+function port_takes_first_beat(): boolean;
+begin
+  return !choosing & !pending & (FAULT = 3 | free_engine_enabled());
+end;
+
 -- DISPATCH CHOICE
 
-function free_engine(e: engine_t): boolean;
+function candidate(e: engine_t): boolean;
 begin
   return mask[e] & (FAULT = 1 | !held[e]) & !busy[e];
 end;
@@ -109,7 +140,7 @@ var e: engine_t;
 begin
   for step: 1..ENGINES do
     e := (last_chosen + step) % ENGINES;
-    if free_engine(e) then
+    if candidate(e) then
       return e;
     end;
   end;
@@ -126,11 +157,18 @@ begin
   undefine map_length;
 
   clear_stage(syn_port);
+  choosing := false;
+  undefine choice_window;
+  undefine accept_mask;
+  pending := false;
+  undefine pending_engine;
   routing := false;
   undefine route_engine;
+  undefine route_fresh;
   last_chosen := ENGINES - 1;
   for e: engine_t do
     mask[e] := true;
+    held[e] := false;
   end;
   mask_writes := 0;
 
@@ -140,7 +178,6 @@ begin
   clear_stage(edge_port);
 
   for e: engine_t do
-    held[e] := false;
     clear_stage(syn_stage[e]);
     clear_stage(edge_stage[e]);
     engine[e].state := IDLE;
@@ -159,7 +196,7 @@ end;
 
 ruleset beats: length_t; maps: length_t do
   rule "source sends first beat"
-    source_window < WINDOWS & source_index = 0 & syn_port.count < DEPTH
+    source_window < WINDOWS & source_index = 0 & syn_port.count < DEPTH & port_takes_first_beat()
   ==>
   var b: beat_t;
   begin
@@ -169,6 +206,9 @@ ruleset beats: length_t; maps: length_t do
     b.map_length := maps;
     push(syn_port, b);
     map_length[source_window] := maps;
+    choosing := true;
+    choice_window := source_window;
+    accept_mask := mask;
     if beats = 1 then
       source_window := source_window + 1;
       undefine source_length;
@@ -200,9 +240,10 @@ end;
 
 -- DISPATCH MASK
 
-ruleset value: 1..(2^ENGINES - 1) do
+-- A zero mask is never the last write, because every later window would then wait for ever.
+ruleset value: 0..(2^ENGINES - 1) do
   rule "ring writes DISPATCH_MASK"
-    mask_writes < MASK_WRITES
+    mask_writes < MASK_WRITES & (value != 0 | mask_writes + 1 < MASK_WRITES)
   ==>
   begin
     for e: engine_t do
@@ -214,34 +255,41 @@ end;
 
 -- DISPATCHER
 
-rule "dispatcher takes a first beat"
-  !routing & syn_port.count > 0 & choose() < ENGINES & order_count < ENGINES
+rule "dispatcher chooses an engine"
+  choosing & choose() < ENGINES
 ==>
-var b: beat_t;
-    e: engine_t;
+var e: engine_t;
 begin
-  b := syn_port.entry[0];
-  if b.index != 0 then
-    error "dispatcher idle receives a beat that is not a first beat";
-  end;
   e := choose();
-  assert syn_stage[e].count = 0 & engine[e].state = IDLE "a free engine still has a window";
+  assert !has_window(e) "a free engine still has a window";
+  cover "a window goes to an engine enabled after its first beat was taken" !accept_mask[e];
+  assert order_count < ENGINES "order queue overflow";
   for i: 0..ENGINES-1 do
     if i < order_count then
-      assert order_window[i] != b.window "window dispatched twice";
+      assert order_window[i] != choice_window "window dispatched twice";
     end;
   end;
   order_engine[order_count] := e;
-  order_window[order_count] := b.window;
+  order_window[order_count] := choice_window;
   order_count := order_count + 1;
   held[e] := true;
   last_chosen := e;
-  push(syn_stage[e], b);
-  pop(syn_port);
-  if !b.last then
-    routing := true;
-    route_engine := e;
-  end;
+  pending := true;
+  pending_engine := e;
+  choosing := false;
+  undefine choice_window;
+  undefine accept_mask;
+end;
+
+rule "dispatcher starts a route"
+  pending & !routing
+==>
+begin
+  routing := true;
+  route_engine := pending_engine;
+  route_fresh := true;
+  pending := false;
+  undefine pending_engine;
 end;
 
 rule "dispatcher forwards a beat"
@@ -250,14 +298,29 @@ rule "dispatcher forwards a beat"
 var b: beat_t;
 begin
   b := syn_port.entry[0];
-  if b.index = 0 then
+  if route_fresh & b.index != 0 then
+    error "dispatcher starts a route on a beat that is not a first beat";
+  end;
+  if !route_fresh & b.index = 0 then
     error "dispatcher receives a first beat inside a window";
   end;
   push(syn_stage[route_engine], b);
   pop(syn_port);
+  route_fresh := false;
   if b.last then
     routing := false;
     undefine route_engine;
+    undefine route_fresh;
+  end;
+end;
+
+-- holding is cleared a step after the order queue pops
+ruleset e: engine_t do
+  rule "dispatcher frees an engine"
+    held[e] & !queued(e)
+  ==>
+  begin
+    held[e] := false;
   end;
 end;
 
@@ -351,6 +414,7 @@ begin
   return ENGINES;
 end;
 
+-- The head stays on its engine until the map's last beat leaves the edge pins.
 rule "collector passes a beat of the oldest window"
   collected() < ENGINES & edge_port.count < DEPTH
 ==>
@@ -364,18 +428,6 @@ begin
   end;
   push(edge_port, b);
   pop(edge_stage[e]);
-  if b.last then
-    held[e] := false;
-    for i: 0..ENGINES-2 do
-      if i + 1 < order_count then
-        order_engine[i] := order_engine[i + 1];
-        order_window[i] := order_window[i + 1];
-      end;
-    end;
-    order_count := order_count - 1;
-    undefine order_engine[order_count];
-    undefine order_window[order_count];
-  end;
 end;
 
 -- SINK
@@ -394,6 +446,16 @@ begin
   end;
   pop(edge_port);
   if b.last then
+    assert order_count > 0 & order_window[0] = b.window "map sent for a window that is not the oldest";
+    for i: 0..ENGINES-2 do
+      if i + 1 < order_count then
+        order_engine[i] := order_engine[i + 1];
+        order_window[i] := order_window[i + 1];
+      end;
+    end;
+    order_count := order_count - 1;
+    undefine order_engine[order_count];
+    undefine order_window[order_count];
     sink_window := sink_window + 1;
     sink_index := 0;
   else
@@ -409,6 +471,15 @@ end;
 
 -- PROPERTIES
 
+invariant "no first beat is accepted while no enabled engine is free"
+  choosing -> exists e: engine_t do accept_mask[e] & !held[e] & !busy[e] end;
+
+invariant "every window in the top is waiting for its engine or queued"
+  source_window + (source_index > 0 ? 1 : 0) - sink_window = order_count + (choosing ? 1 : 0);
+
+invariant "no more windows in the top than engines"
+  choosing -> order_count < ENGINES;
+
 invariant "an engine holds at most one window and a window one engine"
   forall i: 0..ENGINES-1 do
     forall j: 0..ENGINES-1 do
@@ -417,14 +488,9 @@ invariant "an engine holds at most one window and a window one engine"
     end
   end;
 
-invariant "held flags match the order queue"
+invariant "an engine with a window is queued and held"
   forall e: engine_t do
-    held[e] = exists i: 0..ENGINES-1 do i < order_count & order_engine[i] = e end
-  end;
-
-invariant "a busy engine is held"
-  forall e: engine_t do
-    engine[e].state != IDLE -> held[e]
+    has_window(e) -> (queued(e) & held[e])
   end;
 
 invariant "an engine decodes the window it was given"
@@ -437,6 +503,25 @@ invariant "order queue is in window order"
   forall i: 0..ENGINES-2 do
     i + 1 < order_count -> order_window[i] < order_window[i + 1]
   end;
+
+cover "syn_ready low between windows with the mask at 0x1 and engine 0 holding a window"
+  source_window < WINDOWS & source_index = 0 & !port_takes_first_beat() & mask[0] & !mask[1] & held[0];
+
+cover "syn_ready low between windows with the mask at 0"
+  source_window < WINDOWS & source_index = 0 & forall e: engine_t do !mask[e] end;
+
+cover "a window waits for its engine after a mask write"
+  choosing & choose() = ENGINES;
+
+cover "a window is chosen while the beats of the one before are routed"
+  pending & routing;
+
+cover "an idle engine is held until its map leaves the edge pins"
+  order_count > 0 & engine[order_engine[0]].state = IDLE & edge_stage[order_engine[0]].count = 0
+  & exists i: 0..DEPTH-1 do i < edge_port.count & edge_port.entry[i].last end;
+
+cover "a map waits for the map of an older window"
+  order_count = ENGINES & edge_stage[order_engine[1]].count > 0 & engine[order_engine[0]].state != STREAM;
 
 liveness "every map returns"
   sink_window = WINDOWS;

@@ -37,7 +37,7 @@ define model_fault
 endef
 
 model: model-dispatch model-pipeline model-faults
-	@echo "model: 2 models and 5 fault runs passed"
+	@echo "model: 2 models and 6 fault runs passed"
 
 model-tools:
 	@command -v rumur > /dev/null || { echo "model: rumur is missing (apt-get install rumur)"; exit 1; }
@@ -52,6 +52,7 @@ model-pipeline: model-tools
 model-faults: model-tools
 	$(call model_fault,dispatch_fault1,model/dispatch.m,1,a free engine still has a window)
 	$(call model_fault,dispatch_fault2,model/dispatch.m,2,belongs to another window)
+	$(call model_fault,dispatch_fault3,model/dispatch.m,3,no first beat is accepted while no enabled engine is free)
 	$(call model_fault,pipeline_fault1,model/pipeline.m,1,read misses the youngest write)
 	$(call model_fault,pipeline_fault2,model/pipeline.m,2,growth lost or added)
 	$(call model_fault,pipeline_fault3,model/pipeline.m,3,vertex listed twice)

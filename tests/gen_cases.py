@@ -278,7 +278,7 @@ def backlog(directory):
     for rounds in (1, 2, 1, 12):
         windows.append(window_from_defects(rounds, random_defects(generator, rounds, 0.02))[0])
     write(directory, "backlog.hex", seed,
-          "backlog: eight slow windows hold every engine while short windows wait at the syndrome port", windows)
+          "backlog: slow windows hold every enabled engine while short windows wait with syn_ready low", windows)
 
 
 # MALFORMED

@@ -1,0 +1,201 @@
+Floorplan notes
+===============
+
+The engine partition is a rectangle with its long side on the south edge, where both links enter. Its record
+banks sit along the north edge and its list macros on the east side, so the logic between them and the south pins
+has one contiguous region. The top places the eight partitions in two rows over a 20 um strip along its own south
+edge, and that strip holds every top register. All sizes below are derived by the flow from the netlist it places
+(flow/ufd_engine/floorplan.tcl and flow/warta_ufd/floorplan.tcl), so they follow the RTL when it changes.
+
+Engine size
+-----------
+
+We size the core from the scan netlist, because the scan flops are 25% larger than the flops synthesis picks:
+
+- core area = (cell area x 1.05 + macro area) / (0.53 - 0.007)
+- width = sqrt(1.2 x core area), rounded down to 0.432 um, and height = width / 1.2, rounded down to 0.54 um
+- die = core + 2.16 um on every side, for the pins and the supply straps' ends
+
+The factor 1.05 allows for the buffers and upsizing that placement adds, and 0.007 is the share of the core that
+taps and endcaps take at a 25 um tap distance. Utilization is measured as (cells + taps + macros) / core area and
+must land at 53% +- 2 points after placement; scripts/check_floorplan.tcl holds it to that.
+
+.. list-table:: Engine size at FWD_DEPTH = 16
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells after synthesis
+     - 43,436
+   * - cell area after scan insertion
+     - 5,978 um2
+   * - macro area (8 x 280.9 + 2 x 351.1)
+     - 2,949 um2
+   * - core
+     - 145.152 x 120.960 um
+   * - die
+     - 149.472 x 125.280 um
+
+The bank row needs 4 x (8.36 + 12 + 8.36) = 114.88 um of core width. Below that the flow widens the core and keeps
+the aspect ratio, so utilization drops and the floorplan check fails.
+
+Engine macros
+-------------
+
+- The eight banks (``g_bank[i].u_bank.u_macro``, fakeregfile_128x64) form four mirrored pairs along the north edge,
+  centred. In each pair the left bank is MY and the right one R0, so both pin edges face a shared 12 um channel.
+  Neighbouring pairs abut back to back. Banks 2p and 2p+1 form pair p, counted west to east.
+- The two list macros (``g_list[j].u_list.u_macro``, fakeram7_256x32) stand on the east edge below the banks, 2.16 um
+  (two halos) under them. ``g_list[0]`` is MY and ``g_list[1]`` is R0, facing each other across a 12 um channel.
+- Macros are found by master name and placed with -exact, with y on the 48 nm M4 track pitch so that their M4 pins
+  sit on tracks.
+- The macro halo is 1.08 um (four rows). Each macro group with its channels and halos is one keep-out box. Rows are
+  cut out of it and a hard placement blockage covers it, so no standard cell, tap or endcap sits in a pin channel.
+  A strip narrower than 6 um between a keep-out and the core edge joins the keep-out, because a row that short
+  would hold only endcaps.
+
+Engine pins
+-----------
+
+Signal pins use M5 on the south edge and M4 on the west and east edges, 0.24 um long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+   * - south, west half
+     - ``syn_data[0]`` to ``syn_data[127]``, west to east
+   * - south, centre (8 um)
+     - ``syn_valid syn_last syn_ready core_rst_n core_clk busy edge_valid edge_last edge_ready``
+   * - south, east half
+     - ``edge_data[0]`` to ``edge_data[127]``, west to east
+   * - west, below the bank keep-out
+     - ``scan_en``, then ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 19, then ``ring_clk ring_rst_n ring_in_valid
+       ring_in_data[0..31]``, south to north
+   * - east, below the list keep-out
+     - ``ring_out_valid ring_out_data[0..31]``, south to north
+
+Scan pins run south to north in chain order because the stitcher cuts each clock's flops into bands by height,
+chain 0 lowest. Each chain runs east along the lower half of its band and back west along the upper half, so it
+starts and ends near its pins.
+
+Engine layers and supply
+------------------------
+
+Signals route on M2 to M6 and clocks on M4 to M6 (top_layer M6 in signoff/ufd_engine.limits.toml). The grid has
+M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitch) that run over the macros and drop onto their M4
+supply pins, and M6 straps (0.288 um, 5.4 um pitch), which are the block's supply pins. M7 and above stay free for
+the top, which runs the north row's link wires over the south row on M7.
+
+Partition port budgets
+----------------------
+
+Every engine link input is driven by a top link-stage flop in the south strip, and every link output is captured by
+one. The worst wire belongs to the north row, about 120 um on M7 over the south row plus the 12 um channel. The
+delays below are at SS for the path's pieces as placed (SDFHx1 LVT, BUFx4 RVT repeaters).
+
+.. list-table:: Setup, core_clk (1,111 ps)
+   :header-rows: 1
+
+   * - piece
+     - input path (ps)
+     - output path (ps)
+   * - top flop clock to QN
+     - 64
+     -
+   * - two repeaters, the second driving 18 fF of M7
+     - 114
+     - 114
+   * - wire RC (150 um of M7 with a repeater midway)
+     - 20
+     - 20
+   * - top flop setup
+     -
+     - 25
+   * - skew between top and engine registers across the boundary
+     - 100
+     - 100
+   * - sum
+     - 298
+     - 259
+   * - budget (set_input_delay / set_output_delay -max)
+     - 300
+     - 300
+
+Both budgets leave the engine more than 700 ps for the path from its pin to its first register or from its last
+register to its pin, which it registers once at the port.
+
+For hold we count from the engine's mean register arrival, which the top's tree matches within about 10 ps. The
+earliest input is the top flop's clock to QN at FF (32 ps) plus one repeater (21 ps) less 10 ps, so 43 ps; we
+take 20 ps as the -min input delay. On outputs the top flop needs 3 ps of hold and up to 10 ps of skew, less at
+least 21 ps of repeater, which asks nothing of the engine; we take 0 ps as the -min output delay.
+
+The engine's core_rst_n is a synchronous input from a top flop and carries the link budget. Ring ports, ring_rst_n
+and scan chain 19 are on ring_clk (10 ns). A ring word passes from one engine's output register over a direct wire
+to the next engine's input register, so we split the period as 4 ns inside each engine and 2 ns for the wire: the
+engine's ring input and output delays are 6,000 ps, with -min 20 and 0 ps as for the links. The top keeps its
+locked 4,000 ps at its own ring pins.
+
+Loads are 4 fF on every engine output, a repeater's pin and about 20 um of wire. Inputs are driven by BUFx4, like
+the top's pins. Scan outputs carry a false path in functional mode because a chain's last flop can stand anywhere in
+the block and its output is only observed in shift mode.
+
+Top size
+--------
+
+- core width = 4 x engine die width + 3 x 12 um, rounded down to 0.144 um, plus 0.576 um
+- core height = 20 um strip + 2 x engine die height + 12 um, rounded down to 0.54 um, plus 0.54 um
+- die = core + 2.16 um on every side
+
+Partition origins sit on 0.144 um in x and 0.192 um in y, the common pitch of the engine's routing tracks, so the
+engine's pins stay on the top's tracks. The rounding leaves each channel between 12.0 and 12.2 um.
+
+.. list-table:: Top size at FWD_DEPTH = 16
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells after synthesis (eight engines as black boxes)
+     - 14,683
+   * - engine die
+     - 149.472 x 125.280 um
+   * - top die
+     - about 638 x 287 um
+
+The top floorplan is about 546 x 250 um once an engine is near 24,000 cells.
+
+Top placement
+-------------
+
+- ``u_engine0`` to ``u_engine3`` form the south row west to east and ``u_engine4`` to ``u_engine7`` the row above,
+  all R0, with 12 um plain channels between the partitions and between the rows.
+- Rows are cut under the partitions. Every cell of the synthesized top joins the group of an inclusive region over
+  the strip, so the dispatcher, the collector, the link stages, the ring master, the port registers and every clock
+  gate stay in the strip. Buffers added by repair join no group and may stand in the channels, which therefore hold
+  wires and repeaters only. The floorplan check fails if any flop or clock gate lies above the strip.
+
+Top pins
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+   * - south (M5)
+     - ``syn_data[0..127]`` west to east, then ``syn_valid syn_last syn_ready core_rst_n core_clk edge_valid
+       edge_last edge_ready`` with core_clk at the centre, then ``edge_data[0..127]``
+   * - west (M4)
+     - ``ring_clk ring_rst_n ring_in_valid ring_in_data[0..31] ring_out_valid ring_out_data[0..31] scan_en``, then
+       ``scan_in`` and ``scan_out`` of chains 160 to 179, then chains 0 to 159, south to north
+
+The top's own chains come first on the west edge because the strip holds their flops.
+
+Top layers and supply
+---------------------
+
+Signals route on M2 to M7 and clocks on M4 to M7 (top_layer M7). The strip and the channels have M1 and M2 rails
+and M5 and M6 straps at 5.4 um. M7 straps (0.288 um, 10.8 um pitch) cross the partitions and connect to their M6
+supply pins through a macro grid. M8 and M9 straps (1.6 um, 21.6 um pitch) carry the supply, and M9 holds the top's
+supply pins. V6 and V8 arrays use a cut pitch of 0.078 and 0.114 um to keep the via spacing rules.
