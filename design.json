@@ -8,6 +8,8 @@
     "rtl/ufd_clock_gate.sv",
     "rtl/ufd_bank_ram.sv",
     "rtl/ufd_list_ram.sv",
+    "rtl/ufd_handle_decode.sv",
+    "rtl/ufd_neighbours.sv",
     "rtl/ufd_crossbar.sv",
     "rtl/ufd_find.sv",
     "rtl/ufd_growth.sv",
@@ -27,25 +29,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "warta_ufd_tb",
-    "files": ["tb/warta_ufd_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/warta_ufd_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ufd_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_256x32", "ufd_engine"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32",
+    "ufd_engine"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/warta_ufd.func.sdc"]},
-  "goal": {"figure": "bench_window_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/warta_ufd.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_window_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -7,6 +7,8 @@
     "rtl/ufd_clock_gate.sv",
     "rtl/ufd_bank_ram.sv",
     "rtl/ufd_list_ram.sv",
+    "rtl/ufd_handle_decode.sv",
+    "rtl/ufd_neighbours.sv",
     "rtl/ufd_crossbar.sv",
     "rtl/ufd_find.sv",
     "rtl/ufd_growth.sv",
