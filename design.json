@@ -66,7 +66,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=empty",
+      "+test=dense",
+      "+test=full",
+      "+test=adjacent",
+      "+test=formats",
+      "+test=out_of_order",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/plan.rst",

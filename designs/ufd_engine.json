@@ -67,7 +67,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=empty",
+      "+test=dense",
+      "+test=full",
+      "+test=adjacent",
+      "+test=formats",
+      "+test=out_of_order",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/plan.rst",
