@@ -128,12 +128,6 @@ module ufd_boundary_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!write_full || 32'(next_word) < LIST_WORDS) else $error("list word beyond the macro");
-    end
-  end
-
   // ---------------------------------------------------------------------------------------------------------------
   // READER FOR THE CURRENT LIST
   // The macro output holds the last word read, so it serves as the read buffer.

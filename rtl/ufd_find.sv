@@ -80,7 +80,7 @@ module ufd_find
   logic [HANDLE_W-1:0] p_parent;
   logic s_valid;
 
-  // Root find signals used by the window
+  // ROOT FIND SIGNALS USED BY THE WINDOW
   logic compress_valid;
   logic [HANDLE_W-1:0] compress_handle;
   logic [HANDLE_W-1:0] compress_parent;
@@ -233,11 +233,11 @@ module ufd_find
 
   // ---------------------------------------------------------------------------------------------------------------
   // ALLOCATION
-  // New entries are numbered among the free ones with the G writes first in the growth phase and the union's roots
-  // first in the merge phase. Each writer checks the room for its own new handles and those of the writers numbered
-  // before it, so a writer that goes always finds the entries it was given, whatever the others do. The allocation
-  // is made from what the writers want, and only the loads wait for the late go signals. A write to a handle that an
-  // earlier writer of the cycle takes a new entry for shares that entry.
+  // Offered slots are numbered with the G writes first in the growth phase and the union's roots first in the merge
+  // phase. A writer's room check counts its own records and those of the writers numbered before it, so a writer
+  // that goes always finds its slots offered. Slots follow what the writers want, not what they find in the window,
+  // to keep the numbering off the compare path. A write to a handle for which an earlier writer of the cycle takes
+  // a new entry shares that entry.
   logic [1:0][3:0] same_handle;
   logic [3:0] compress_share;               // growth: candidate 0 shares the new entry of G write j
   logic [3:0][1:0] g_share;                 // merge: G write j shares the new entry of candidate c
@@ -269,8 +269,6 @@ module ufd_find
     candidate_new[1] = candidate_want[1] & !candidate_hit[1];
   end
 
-  // Slots are numbered by what the writers want, not by what they find in the window, so the numbering stays off
-  // the compare path. The room checks count every record written, so each slot used is offered.
   always_comb begin
     g_total = '0;
     for (int j = 0; j < 4; j++) begin
@@ -301,15 +299,15 @@ module ufd_find
 
   // ---------------------------------------------------------------------------------------------------------------
   // ENTRY UPDATE
-  // A write that merges into an entry loads only when it goes. A new entry loads what its writer wants, since it
-  // stays invalid unless the writer goes, so only the valid bit waits for the late go signals. An entry that drains
-  // while a writer wants it stays valid, with no groups if the write does not go.
+  // A write that merges into an entry loads only when it goes, and keeps a draining entry valid. A new entry loads
+  // what its writer wants, since it stays invalid unless the writer goes, so only the valid bit waits for the late
+  // go signals.
   logic [DEPTH-1:0][3:0] g_select;
   logic [DEPTH-1:0][1:0] candidate_new_target;
   logic [DEPTH-1:0] g_load;
   logic [DEPTH-1:0] p_load;
   logic [DEPTH-1:0] s_load;
-  logic [DEPTH-1:0] wanted;
+  logic [DEPTH-1:0] merging;
   logic [DEPTH-1:0] allocating;
   logic [DEPTH-1:0][RECORD_W-1:0] g_load_data;
   logic [DEPTH-1:0][HANDLE_W-1:0] allocate_handle;
@@ -321,7 +319,7 @@ module ufd_find
       allocated[e] = 1'b0;
       allocating[e] = 1'b0;
       g_load[e] = 1'b0;
-      wanted[e] = 1'b0;
+      merging[e] = 1'b0;
       for (int j = 0; j < 4; j++) begin
         g_select[e][j] = g_hit_vector[j][e] | allocate_g[e][j] | (|(g_share[j] & allocate_candidate[e]));
         if (g_fwd_valid[j] && g_select[e][j]) begin
@@ -334,7 +332,7 @@ module ufd_find
         end
         g_load[e] = g_load[e] | (g_wr_valid[j] & g_hit_vector[j][e])
                   | (g_fwd_valid[j] & (allocate_g[e][j] | (|(g_share[j] & allocate_candidate[e]))));
-        wanted[e] = wanted[e] | (g_fwd_valid[j] & g_hit_vector[j][e]);
+        merging[e] = merging[e] | (g_wr_valid[j] & g_hit_vector[j][e]);
       end
       for (int c = 0; c < 2; c++) begin
         candidate_new_target[e][c] = allocate_candidate[e][c];
@@ -343,7 +341,7 @@ module ufd_find
           allocating[e] = 1'b1;
           allocated[e] = allocated[e] | candidate_go[c] | (|(g_wr_valid & {g_share[3][c], g_share[2][c], g_share[1][c], g_share[0][c]}));
         end
-        wanted[e] = wanted[e] | (candidate_want[c] & candidate_hit_vector[c][e]);
+        merging[e] = merging[e] | (candidate_go[c] & candidate_hit_vector[c][e]);
       end
       candidate_new_target[e][0] = candidate_new_target[e][0] | (|(compress_share & allocate_g[e]));
       p_load[e] = (p_valid & candidate_hit_vector[p_select][e])
@@ -368,7 +366,7 @@ module ufd_find
       if (rst) begin
         entry_valid[e] <= 1'b0;
       end else begin
-        entry_valid[e] <= (entry_valid[e] & (!draining[e] | wanted[e])) | allocated[e];
+        entry_valid[e] <= (entry_valid[e] & (!draining[e] | merging[e])) | allocated[e];
       end
     end
 
@@ -433,11 +431,6 @@ module ufd_find
   // of this cycle are laid over the bank data after the crossbar's mux. P and S writes of this cycle are forwarded
   // when wanted, before their room check; a read that could see one that does not go is squashed, and a compression
   // that is dropped only leaves an ancestor in place of another.
-  logic [1:0] candidate_now;
-
-  assign candidate_now[0] = grow_phase ? compress_want : union_want[0];
-  assign candidate_now[1] = !grow_phase & union_want[1];
-
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_read
     logic [RECORD_W-1:0] early_data;
     logic [2:0] early_mask;
@@ -509,7 +502,7 @@ module ufd_find
         end
       end
       for (int c = 0; c < 2; c++) begin
-        now_candidate_hit[c] = candidate_now[c] & (candidate[c] == read_handle);
+        now_candidate_hit[c] = candidate_want[c] & (candidate[c] == read_handle);
       end
       now_p_hit = now_candidate_hit[p_select];
       now_s_hit = !grow_phase & now_candidate_hit[union_s_select];
@@ -592,9 +585,20 @@ module ufd_find
   assign cache_fill_active = f2_active;
 
   // Compression write
-  assign compress_want = (normal_done & !f2_root & (cache_root != f2_parent)) | (walk_done & (walk_parent != f2_handle));
-  assign compress_handle = f2_walk ? walk_vertex : f2_handle;
-  assign compress_parent = f2_walk ? f2_handle : cache_root;
+  // The write is issued in the cycle after F2, to keep the cache lookup away from the window's allocation.
+  always_ff @(posedge clk) begin
+    if (rst || !grow_phase) begin
+      compress_want <= 1'b0;
+    end else begin
+      compress_want <= (normal_done & !f2_root & (cache_root != f2_parent)) | (walk_done & (walk_parent != f2_handle));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compress_handle <= f2_walk ? walk_vertex : f2_handle;
+    compress_parent <= f2_walk ? f2_handle : cache_root;
+  end
+
   assign compress_room = room > g_need;
   assign compress_valid = grow_phase & compress_want & compress_room;
 
@@ -683,7 +687,8 @@ module ufd_find
     for (int e = 0; e < DEPTH; e++) begin
       allocations = allocations + int'(allocated[e]);
     end
-    if (!rst) begin
+    // The state is arbitrary while scan_en is high, and the core reset is applied before it falls.
+    if (!rst && !scan_en) begin
       assert (allocations <= int'(room)) else $error("window over-full");
       assert ((offered_any & entry_valid) == '0) else $error("offered entry in use");
       for (int e = 0; e < DEPTH; e++) begin

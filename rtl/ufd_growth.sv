@@ -273,17 +273,19 @@ module ufd_growth
   logic stall;
   logic stall_q;
   logic s2_go;
+  vertex_t s0_vertex;
   vertex_t s1_vertex;
 
   // S0 rests for a cycle after a stall so that the lower-priority readers can drain what S2 waits for.
   assign s0_ready = pass_active & (queue_issue != queue_found) & !stall_q;
   assign s0_fire = s0_ready & ((rd_grant & rd_valid) == rd_valid);
 
+  assign s0_vertex = queue[queue_issue[2:0]];
   assign rd_valid[0] = s0_ready;
-  assign rd_handle[0] = queue[queue_issue[2:0]].vertex;
+  assign rd_handle[0] = s0_vertex.vertex;
   for (genvar i = 0; i < 3; i++) begin : g_owner_read
-    assign rd_valid[i+1] = s0_ready & queue[queue_issue[2:0]].owner_present[i];
-    assign rd_handle[i+1] = queue[queue_issue[2:0]].owner_handle[i];
+    assign rd_valid[i+1] = s0_ready & s0_vertex.owner_present[i];
+    assign rd_handle[i+1] = s0_vertex.owner_handle[i];
   end
 
   always_ff @(posedge clk) begin
@@ -351,9 +353,7 @@ module ufd_growth
   logic [BANKS-1:0][BANK_ADDR_W-1:0] flag_set_addr;
   logic [CANDIDATES-1:0] s1_flag;
   logic [BANKS-1:0][BANK_DEPTH-1:0] flags;
-  vertex_t s0_vertex;
 
-  assign s0_vertex = queue[queue_issue[2:0]];
   assign s0_candidate[0] = s0_vertex.vertex;
   assign s0_candidate[1] = s0_vertex.edge_handle[0];
   assign s0_candidate[2] = s0_vertex.edge_handle[1];

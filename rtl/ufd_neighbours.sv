@@ -8,7 +8,7 @@ module ufd_neighbours
   input  logic [ROUND_W-1:0]       rounds,          // window rounds R
   output logic [2:0][HANDLE_W-1:0] edge_handle,     // far end of e0, e1, e2
   output logic [2:0]               edge_present,
-  output logic [1:0]               edge_boundary,   // e0, e1 lead to the boundary
+  output logic [1:0]               edge_boundary,   // e0, e1 are boundary edges
   output logic [2:0][HANDLE_W-1:0] owner_handle,    // m0, m1, m2
   output logic [2:0]               owner_present
 );
