@@ -147,7 +147,8 @@ start and report through it.
 6. Stream. The streamer sends ``ceil(3R / 2)`` beats, two map words a cycle (one from each list macro), so a beat
    every two cycles. After the last beat is accepted the engine counts the window and returns to idle.
 
-A window costs about ``6`` (load at 2%) + growth rounds + ``128`` (pack) + ``36`` (stream) cycles in one engine.
+On the 2% workload a window costs an engine about 305 cycles: 25 to load, 57 in growth phases, 48 in merge phases
+(1.48 rounds on average) and 172 to pack and stream.
 
 Memory access
 ^^^^^^^^^^^^^
@@ -159,7 +160,7 @@ and one write a cycle. A read whose address is sampled on the edge that ends cyc
 In the clear, load and pack phases the loader or the streamer owns the banks' ports directly. In the growth and
 merge phases, ``ufd_crossbar`` grants each bank's read port to one requester a cycle in fixed priority and returns
 the data through an 8:1 mux per requester port, and every write goes through the forwarding window in
-``ufd_find``.
+``ufd_find``. The forwarding overlay is applied per requester port, after the crossbar's mux.
 
 =========  ===============================  ================================================
 phase      read requesters, by priority     writers into the window
@@ -177,9 +178,9 @@ The window holds every write that is not yet in its bank. It has ``FWD_DEPTH`` e
 to 24 accepted), each a handle, a 3-bit group mask (P, S, G) and 64 bits of data. There is at most one entry per
 handle.
 
-- Insert. A write issued in cycle ``k`` enters at the end of ``k``. If an entry for its handle exists and is not
-  draining in ``k``, the write merges into it: its groups' bits are replaced and its groups are added to the mask.
-  Otherwise it takes a free entry. Writes to one handle in one cycle come from different groups and merge into one
+- Insert. A write issued in cycle ``k`` enters at the end of ``k``. If an entry for its handle exists, the write
+  merges into it: its groups' bits are replaced and its groups are added to the mask. An entry that drains in the
+  same cycle then stays valid with the merged data and drains again later. Otherwise the write takes a free entry. Writes to one handle in one cycle come from different groups and merge into one
   entry.
 - Drain. In each cycle every bank that has entries writes its lowest-numbered entry to the SRAM, with the write
   mask of that entry's groups, and the entry is freed at the end of the cycle.
@@ -188,9 +189,12 @@ handle.
   matching entry's data is captured then, so an entry that drains and is replaced afterwards does not change the
   result. Writes issued in cycles ``k`` and ``k + 1`` are compared in cycle ``k + 1`` (the late compare), the
   second straight from the writer.
-- Full. An entry freed by a drain in cycle ``k`` can be taken by a write issued in ``k + 1``, not in ``k``. Room is
-  given in the order expansion or walk step, then union, then compression. A writer that finds too few free entries
-  for its new handles does not write that cycle (see the stall rules). Because entries drain every cycle and a cycle
+- Full. Up to six free entries are offered to the writers each cycle, chosen a cycle ahead from entries that are
+  free and were not offered the cycle before, so an entry freed by a drain in cycle ``k`` can be taken in ``k + 2``.
+  A writer counts every record it writes against the offer, whether or not it merges, which keeps the window's
+  compares off the stall decision. Room is given in the order expansion or walk step, then compression in growth,
+  and the union's two roots, then the walk step in merge. A writer that finds too little room does not write that
+  cycle (see the stall rules). Because entries drain every cycle and a cycle
   inserts at most six writes, a window of 8 or more always makes progress.
 
 In cycle ``k + 1`` the data path of a read is the SRAM clock-to-output, the late compare's select, the crossbar mux
@@ -287,9 +291,11 @@ These are all the stalls and bypasses of the pipelines, and the pipeline model c
 
 - A read waits while a requester of higher priority holds its bank's read port in that cycle. An expansion or walk
   step issues only with all four reads granted.
-- An expansion or walk step stalls in S2 when the window has too few free entries for its new handles, or the push
+- An expansion or walk step stalls in S2 when the window offers too little room for its writes, or the push
   staging register (growth) or the request queue (merge) has too little room. Younger steps in S0 and S1 are squashed
-  and issued again.
+  and issued again, and S0 rests for one cycle after the stall, so that retried walk reads cannot starve the union's
+  reads.
+- A union holds in U2 when the window offers too little room for its writes, and the younger union is squashed.
 - A union that finds a non-root reads the parent next, and the younger union in flight is squashed and issued again.
 - A union whose ``x`` equals the previous request's ``x`` takes the root from the result register.
 - A read returns the youngest write to its record issued up to its SRAM cycle, group by group.

@@ -2,7 +2,7 @@
 package ufd_pkg;
 
   // SIZING
-  localparam int FWD_DEPTH = 16;          // forwarding window entries, 8 to 24
+  localparam int FWD_DEPTH = 8;           // forwarding window entries, 8 to 24
 
   // LATTICE
   localparam int SITES = 60;              // detectors per round
