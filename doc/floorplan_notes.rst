@@ -26,15 +26,17 @@ must land at 53% +- 2 points after placement; scripts/check_floorplan.tcl holds 
    * - quantity
      - value
    * - cells after synthesis
-     - 43,436
+     - 40,876
    * - cell area after scan insertion
-     - 5,978 um2
+     - 5,693 um2
    * - macro area (8 x 280.9 + 2 x 351.1)
      - 2,949 um2
    * - core
-     - 145.152 x 120.960 um
+     - 142.992 x 118.800 um
    * - die
-     - 149.472 x 125.280 um
+     - 147.312 x 123.120 um
+   * - utilization after placement
+     - 0.524
 
 The bank row needs 4 x (8.36 + 12 + 8.36) = 114.88 um of core width. Below that the flow widens the core and keeps
 the aspect ratio, so utilization drops and the floorplan check fails.
@@ -149,7 +151,7 @@ Top size
 - die = core + 2.16 um on every side
 
 Partition origins sit on 0.144 um in x and 0.192 um in y, the common pitch of the engine's routing tracks, so the
-engine's pins stay on the top's tracks. The rounding leaves each channel between 12.0 and 12.2 um.
+engine's pins stay on the top's tracks. The rounding leaves each channel between 11.95 and 12.10 um.
 
 .. list-table:: Top size at FWD_DEPTH = 16
    :header-rows: 1
@@ -157,11 +159,13 @@ engine's pins stay on the top's tracks. The rounding leaves each channel between
    * - quantity
      - value
    * - cells after synthesis (eight engines as black boxes)
-     - 14,683
+     - 14,388
    * - engine die
-     - 149.472 x 125.280 um
+     - 147.312 x 123.120 um
+   * - top core
+     - 625.824 x 278.640 um
    * - top die
-     - about 638 x 287 um
+     - 630.144 x 282.960 um
 
 The top floorplan is about 546 x 250 um once an engine is near 24,000 cells.
 
@@ -174,6 +178,8 @@ Top placement
   the strip, so the dispatcher, the collector, the link stages, the ring master, the port registers and every clock
   gate stay in the strip. Buffers added by repair join no group and may stand in the channels, which therefore hold
   wires and repeaters only. The floorplan check fails if any flop or clock gate lies above the strip.
+- Repair places some buffers over a partition, far from any row. Before each legalization they are moved to the
+  nearest spot beside the partition that is inside the core and off every partition.
 
 Top pins
 --------

@@ -4,7 +4,7 @@ Forwarding depth against the cell estimate
 The specification estimates 24,000 cells per engine and lets FWD_DEPTH move between 8 and 24 to come nearest it.
 We synthesized the engine with the flow's script (flow/lib/synth.tcl, SS, LVT and RVT, ABC at 700 ps) at the
 three depths from the RTL of commit e01d87d with later engine fixes, changing only ``FWD_DEPTH``. The depth 16
-figure is the flow's own run, and the 8 and 24 figures are the ABC and flop-mapping counts of scratch runs whose
+figure is the flow's own run (runs/engine-place-2.rst), and the 8 and 24 figures are the ABC and flop-mapping counts of scratch runs whose
 report step did not run, so they leave out a few tie cells.
 
 .. list-table::
@@ -21,9 +21,9 @@ report step did not run, so they leave out a few tie cells.
      - about 33,800
      - 326
    * - 16
-     - 35,400
-     - 5,300
-     - 40,200
+     - not split
+     - not split
+     - 40,876
      - 305
    * - 24
      - 41,113
