@@ -140,8 +140,8 @@ engine's ring input and output delays are 6,000 ps, with -min 20 and 0 ps as for
 locked 4,000 ps at its own ring pins.
 
 Loads are 4 fF on every engine output, a repeater's pin and about 20 um of wire. Inputs are driven by BUFx4, like
-the top's pins. Scan outputs carry a false path in functional mode because a chain's last flop can stand anywhere in
-the block and its output is only observed in shift mode.
+the top's pins. In functional mode scan inputs and outputs carry false paths at both levels, because they serve only
+the SI pins and the chains' last flops, which shift at 10 ns.
 
 Top size
 --------
@@ -178,8 +178,9 @@ Top placement
   the strip, so the dispatcher, the collector, the link stages, the ring master, the port registers and every clock
   gate stay in the strip. Buffers added by repair join no group and may stand in the channels, which therefore hold
   wires and repeaters only. The floorplan check fails if any flop or clock gate lies above the strip.
-- Repair places some buffers over a partition, far from any row. Before each legalization they are moved to the
-  nearest spot beside the partition that is inside the core and off every partition.
+- Repair places some buffers over a partition or in the die margin, far from any row. Before each legalization they
+  are brought into the core and moved to the nearest spot beside the partition that is off every partition, and
+  the buffers left in the strip join its group, because the legalizer keeps other cells out of the strip.
 
 Top pins
 --------

@@ -1,0 +1,18 @@
+source $::env(FLOW_ROOT)/flow/lib/flow.tcl
+
+# One corner a session, because with several loaded every view gets the slow clock-to-output.
+set corner $::env(FLOW_CORNER)
+load_design $build/3_place.odb [list $corner]
+
+# The top adds its own drivers, and a driving cell here would be counted into every arc.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+read_constraints $root/constraints/$level.func.sdc
+set_parasitics_model
+estimate_parasitics -placement
+
+file mkdir $build/abstract
+write_timing_model -library_name ${level}_[string tolower $corner] -cell_name $level $build/abstract/${level}_[string tolower $corner].lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
+}

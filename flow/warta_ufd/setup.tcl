@@ -1,0 +1,42 @@
+set top warta_ufd
+
+# SYNTHESIS
+set vt_flavours {LVT RVT}                 ;# the first gives flops and clock buffers
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set synth_blackboxes {ufd_engine}
+set abc_delay_target 700                  ;# ABC sees no wires, flop delays or setup
+
+# SCAN
+# DFFHQx4 has no scan twin, so synthesis never uses it and every other rising-edge flop has one.
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {core_clk {160 178} ring_clk {179 179}}
+set scan_max_length 300
+set scan_first_stage {*.meta*}          ;# first flop of ufd_sync and ufd_reset_sync
+
+# FLOORPLAN
+set partition_master ufd_engine
+set partition_columns 4
+set partition_channel 12.0
+set strip_height 20.0
+set core_margin 2.16
+set min_row_width 6.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER
+set strap_pitch 5.4
+set upper_strap_pitch 21.6
+
+# PLACEMENT
+set place_flavours {LVT RVT SLVT}          ;# SLVT only where repair needs it
+set slvt_limit 0.35
+set place_density 0.60
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFHQN* DFFL* SDFL* DHL* DLL*}
+set setup_margin 0
