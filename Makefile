@@ -14,16 +14,16 @@ lint:
 	  $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") rtl/models/*.sv build/lint/icg_ports.sv
 
 bench:
-	signoff run signoff/warta_ufd.toml --only lock,design,bench --out build/signoff/bench_top
-	signoff run signoff/ufd_engine.toml --only lock,design,bench --out build/signoff/bench_engine
+	signoff run signoff/warta_ufd.toml --only lock,design,bench,mutants --out build/signoff/bench_top
+	signoff run signoff/ufd_engine.toml --only lock,design,bench,mutants --out build/signoff/bench_engine
 
 # CONTINUOUS INTEGRATION
-ci: check-bank-map check-model bench ci-flow early check-floorplan check-floorplan-bad
-	@echo "ci: 7 passed, 0 failed"
+ci: check-bank-map check-model bench ci-flow early check-floorplan-placed_gp
+	@echo "ci: 6 passed, 0 failed"
 
-early: ci-flow
+early: ci-flow synth-rtl-warta_ufd
 	signoff run signoff/ufd_engine.toml --early build/ufd_engine/3_place_gp.odb --out build/signoff/early_engine
-	signoff run signoff/warta_ufd.toml --early build/warta_ufd/1_synth.v --out build/signoff/early_top
+	signoff run signoff/warta_ufd.toml --early build/warta_ufd_rtl/1_synth.v --out build/signoff/early_top
 
 include model/model.mk
 -include flow/flow.mk

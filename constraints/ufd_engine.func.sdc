@@ -56,8 +56,6 @@ set_input_delay {*}$ring -max 6000 [get_ports {scan_in[19]}]
 set_input_delay {*}$ring -min 20 [get_ports {scan_in[19]}]
 set_output_delay {*}$ring -max 6000 [get_ports {scan_out[19]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[19]}]
-# Scan inputs reach only SI pins, which capture in shift mode at 10 ns.
-set_false_path -from [get_ports {scan_in[*]}]
 # A chain's last flop can sit anywhere in the block, and its output is only observed in shift mode at 10 ns.
 set_false_path -to [get_ports {scan_out[*]}]
 

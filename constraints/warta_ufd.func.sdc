@@ -71,8 +71,10 @@ foreach bit $ring_chains {
   set_output_delay {*}$ring -max 4000 [get_ports scan_out[$bit]]
   set_output_delay {*}$ring -min 0 [get_ports scan_out[$bit]]
 }
-# Scan inputs reach only SI pins, which capture in shift mode at 10 ns.
-set_false_path -from [get_ports {scan_in[*]}]
+# Scan inputs reach only SI pins. With scan_en held at 0 every scan flop selects D, so no functional capture
+# depends on scan_in, and shift mode times these paths at 10 ns. Two cycles cover the wire to the north engines.
+set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
+set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
 # A chain's last flop can sit anywhere on the die, and its output is only observed in shift mode at 10 ns.
 set_false_path -to [get_ports {scan_out[*]}]
 

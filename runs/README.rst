@@ -1,0 +1,93 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS with 5% derates and 30 ps of setup uncertainty, in the
+functional mode, from the flow's own session. Hold is not judged before the clock tree, and routing figures
+(overflow, DRC count) do not exist before routing. Area is the standard-cell area after the stage.
+The runs before the flow was committed (3b188a9) ran on the working tree of the commit named, with the RTL as it
+stood that hour; their records say which RTL they read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 9 12 9 9 6 7 6 9
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - flow-bringup
+     - before e01d87d
+     - ufd_engine (stand-in)
+     - placement
+     - not kept
+     - not kept
+     - -
+     - -
+     - -
+     - -
+   * - synth-fwd16
+     - e01d87d
+     - both
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,596 (engine), 2,275 (top)
+   * - engine-place-1
+     - before e01d87d
+     - ufd_engine
+     - detailed placement
+     - -170.6
+     - -276,987
+     - -
+     - -
+     - -
+     - 6,537
+   * - engine-place-2
+     - e01d87d
+     - ufd_engine
+     - detailed placement
+     - -6.2
+     - -47.9
+     - -
+     - -
+     - -
+     - 5,889
+   * - engine-cts-trial
+     - e01d87d
+     - ufd_engine
+     - clock tree (no repair)
+     - -181.0
+     - -76,307
+     - not run
+     - -
+     - -
+     - not kept
+   * - top-place-1
+     - e01d87d
+     - warta_ufd
+     - detailed placement
+     - +19.2
+     - 0
+     - -
+     - -
+     - -
+     - 3,214
+   * - synth-fwd-depth
+     - eb3b0ef
+     - ufd_engine
+     - synthesis at depths 8, 16, 24
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
