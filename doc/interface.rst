@@ -139,6 +139,9 @@ Between windows ``syn_ready`` is low while every engine that the dispatch mask e
 beat of a window is accepted only when an engine is free for it. Within a window it follows the chosen engine's
 link stage. An engine is free again once its map's last beat has left the ``edge_*`` pins. An engine that finishes early holds its map until every earlier window's map has been sent.
 
+Once a map's first beat has been transferred, and while ``edge_ready`` stays high, each further beat of that map
+follows within three cycles of the one before (one beat every two cycles from an engine that did not wait).
+
 The sustained workload (windows of 12 rounds with 2% of vertices defective, offered back to back, ``edge_ready``
 always high) must average at most 800 core cycles from a window's first accepted syndrome beat to its last
 accepted grown-edge beat.

@@ -368,6 +368,10 @@ module warta_ufd_tb;
   logic [127:0] edge_previous_data;
   logic edge_previous_last;
 
+  // map pacing
+  bit map_steady = 0;                   // edge_ready high in every cycle since the map's first beat
+  int map_idle = 0;
+
   function automatic void describe_mismatch(window_send sent, int beat, logic [127:0] got, logic [127:0] want);
     string detail;
     int shown;
@@ -430,6 +434,8 @@ module warta_ufd_tb;
     end
     sent = expect_queue[0];
     beat = sent.edge_beat;
+    if (beat == 0) map_steady = 1;
+    map_idle = 0;
     if (edge_seen_data !== sent.item.edges[beat]) begin
       if (sent.mismatches == 0) describe_mismatch(sent, beat, edge_seen_data, sent.item.edges[beat]);
       sent.mismatches++;
@@ -533,6 +539,19 @@ module warta_ufd_tb;
       edge_pending = 1;
       edge_seen_data = edge_data;
       edge_seen_last = edge_last;
+    end
+    // map link: pacing
+    // A map that waited behind another drains the beats held in the link stages first, and the engine then needs
+    // two idle cycles to refill, so three cycles is the widest gap while edge_ready stays high.
+    if (core_judge && !in_reset && expect_queue.size() != 0 && expect_queue[0].edge_beat != 0) begin
+      if (!edge_ready) begin
+        map_steady = 0;
+      end else if (edge_valid !== 1'b1) begin
+        map_idle++;
+        if (map_steady && map_idle == 3)
+          fail($sformatf("%s (serial %0d): no map beat for 3 cycles after beat %0d with edge_ready high",
+                         expect_queue[0].item.name(), expect_queue[0].serial, expect_queue[0].edge_beat - 1));
+      end
     end
     edge_hold_previous = link_settled && edge_valid === 1'b1 && !edge_ready;
     edge_previous_data = edge_data;
@@ -1301,6 +1320,12 @@ module warta_ufd_tb;
     queue_windows(extra);
     queue_windows(same);
     check_counters("after adjacent and same-root windows");
+
+    // the small windows back to back through one engine, so that one union unit meets every pattern in turn
+    set_mask(16'h0008);
+    foreach (extra[i]) if (extra[i].defects <= 8) void'(queue_window(extra[i], 3));
+    check_counters("after small adjacent windows on engine 3", 0);
+    set_mask(16'h00ff);
   endtask
 
   task automatic test_formats();
