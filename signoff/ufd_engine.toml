@@ -27,3 +27,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis, in functional mode scan_en is 0"
+
+# PORT BUDGETS
+# The partition's own budgets, derived in doc/floorplan_notes.rst from the top's link stages and wires.
+[[timing.port]]
+name = ["ring_*", "scan_in[19]", "scan_out[19]"]
+modes = ["func"]
+input_ns = [0.02, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.02, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
