@@ -20,23 +20,23 @@ The factor 1.05 allows for the buffers and upsizing that placement adds, and 0.0
 taps and endcaps take at a 25 um tap distance. Utilization is measured as (cells + taps + macros) / core area and
 must land at 53% +- 2 points after placement; scripts/check_floorplan.tcl holds it to that.
 
-.. list-table:: Engine size at FWD_DEPTH = 16
+.. list-table:: Engine size at FWD_DEPTH = 8 (runs/engine-place-3.rst)
    :header-rows: 1
 
    * - quantity
      - value
    * - cells after synthesis
-     - 40,876
+     - 33,845
    * - cell area after scan insertion
-     - 5,693 um2
+     - 4,750 um2
    * - macro area (8 x 280.9 + 2 x 351.1)
      - 2,949 um2
    * - core
-     - 142.992 x 118.800 um
+     - 134.784 x 112.320 um
    * - die
-     - 147.312 x 123.120 um
+     - 139.104 x 116.640 um
    * - utilization after placement
-     - 0.524
+     - 0.520
 
 The bank row needs 4 x (8.36 + 12 + 8.36) = 114.88 um of core width. Below that the flow widens the core and keeps
 the aspect ratio, so utilization drops and the floorplan check fails.
@@ -153,7 +153,7 @@ Top size
 Partition origins sit on 0.144 um in x and 0.192 um in y, the common pitch of the engine's routing tracks, so the
 engine's pins stay on the top's tracks. The rounding leaves each channel between 11.95 and 12.10 um.
 
-.. list-table:: Top size at FWD_DEPTH = 16
+.. list-table:: Top size at FWD_DEPTH = 8
    :header-rows: 1
 
    * - quantity
@@ -161,11 +161,13 @@ engine's pins stay on the top's tracks. The rounding leaves each channel between
    * - cells after synthesis (eight engines as black boxes)
      - 14,388
    * - engine die
-     - 147.312 x 123.120 um
+     - 139.104 x 116.640 um
    * - top core
-     - 625.824 x 278.640 um
+     - 592.992 x 265.680 um
    * - top die
-     - 630.144 x 282.960 um
+     - 597.312 x 270.000 um
+
+The rounding of the core height leaves 0.288 um between the north row and the core's top edge, room for one row.
 
 The top floorplan is about 546 x 250 um once an engine is near 24,000 cells.
 
@@ -181,6 +183,9 @@ Top placement
 - Repair places some buffers over a partition or in the die margin, far from any row. Before each legalization they
   are brought into the core and moved to the nearest spot beside the partition that is off every partition, and
   the buffers left in the strip join its group, because the legalizer keeps other cells out of the strip.
+- A spot beside a partition is used only where at least 6 um of free core lies beyond the partition's edge. A
+  narrower sliver, such as the single row above the north row, cannot hold the buffers of the west pins that
+  would pile into it.
 
 Top pins
 --------

@@ -91,3 +91,33 @@ stood that hour; their records say which RTL they read.
      - -
      - -
      - -
+   * - engine-place-3
+     - 1104e9b
+     - ufd_engine
+     - detailed placement
+     - +17.8
+     - 0
+     - -
+     - -
+     - -
+     - 4,873
+   * - mutants-1
+     - 8633bc3
+     - both
+     - bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top-place-2
+     - 1104e9b
+     - warta_ufd
+     - detailed placement
+     - +12.7
+     - 0
+     - -
+     - -
+     - -
+     - 3,163

@@ -3,9 +3,12 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Port and repair buffers can land in the die margin or over a partition, far from any row, where the legalizer
 # fails. Each is brought into the core and then moved to the nearest spot beside the partition under it that lies
 # inside the core and off every partition.
+# A spot counts only if the free band there is at least min_row_width deep. A sliver between a partition and the
+# core edge (one row above the north row at FWD_DEPTH 8) holds a cell, but not the west pins' buffers piled into it.
 proc evict_from_partitions {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
+  set depth [ord::microns_to_dbu $::min_row_width]
   set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
@@ -22,13 +25,17 @@ proc evict_from_partitions {} {
     foreach box $boxes {
       if {$x + $width <= [$box xMin] || $x >= [$box xMax] || $y + $height <= [$box yMin] || $y >= [$box yMax]} continue
       set best {}
-      foreach spot [list [list [expr {[$box xMin] - $width}] $y] [list [$box xMax] $y] \
-                         [list $x [expr {[$box yMin] - $height}]] [list $x [$box yMax]]] {
-        lassign $spot sx sy
-        if {$sx < [$core xMin] || $sy < [$core yMin] || $sx + $width > [$core xMax] || $sy + $height > [$core yMax]} continue
+      set band_width [expr {max($width, $depth)}]
+      set band_height [expr {max($height, $depth)}]
+      foreach spot [list [list [expr {[$box xMin] - $width}] $y [expr {[$box xMin] - $band_width}] $y $band_width $height] \
+                         [list [$box xMax] $y [$box xMax] $y $band_width $height] \
+                         [list $x [expr {[$box yMin] - $height}] $x [expr {[$box yMin] - $band_height}] $width $band_height] \
+                         [list $x [$box yMax] $x [$box yMax] $width $band_height]] {
+        lassign $spot sx sy bx by bw bh
+        if {$bx < [$core xMin] || $by < [$core yMin] || $bx + $bw > [$core xMax] || $by + $bh > [$core yMax]} continue
         set clear 1
         foreach other $boxes {
-          if {!($sx + $width <= [$other xMin] || $sx >= [$other xMax] || $sy + $height <= [$other yMin] || $sy >= [$other yMax])} {
+          if {!($bx + $bw <= [$other xMin] || $bx >= [$other xMax] || $by + $bh <= [$other yMin] || $by >= [$other yMax])} {
             set clear 0
             break
           }

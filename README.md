@@ -10,7 +10,7 @@ engine holds eight 128x64 record banks and two 256x32 list macros, 80 SRAMs in a
 
 ![Placed engine](doc/images/ufd_engine_placed.png)
 
-The placed engine at FWD_DEPTH = 16 (run engine-place-2): record banks in mirrored pairs along the north edge, list
+The placed engine at FWD_DEPTH = 8 (run engine-place-3): record banks in mirrored pairs along the north edge, list
 macros on the east side, links on the south edge.
 
 ## Targets and results
@@ -22,7 +22,7 @@ figure is an estimate until sign-off.
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | core_clk 900 MHz at SS, engine, placed | WNS within 55 ps at placement | +17.8 ps, TNS 0 | runs/engine-place-3.rst |
-| core_clk 900 MHz at SS, top, placed | WNS within 55 ps at placement | +19.2 ps, TNS 0 (engine at FWD_DEPTH 16) | runs/top-place-1.rst |
+| core_clk 900 MHz at SS, top, placed | WNS within 55 ps at placement | +12.7 ps, TNS 0 | runs/top-place-2.rst |
 | flat setup and hold, extracted, both levels | met at SS and FF | not yet run | |
 | mean cycles per window, 2% workload | at most 800 | 415 | bench run workload |
 | expansions per growth cycle | 1 | 0.278 | bench run workload |
@@ -30,8 +30,8 @@ figure is an estimate until sign-off.
 | cells at the top (estimate) | about 15,000 | 14,388 after synthesis | runs/top-place-1.rst |
 | SRAMs | 80 | 80 (10 per engine) | |
 | partition utilization | 53% | 52.0% | runs/engine-place-3.rst |
-| SLVT share | at most 35% | 0.1% engine, 0.5% top | runs/engine-place-3.rst, runs/top-place-1.rst |
-| scan chains | at most 300 flops | longest 250 (engine), 256 (top) | runs/engine-place-3.rst, runs/top-place-1.rst |
+| SLVT share | at most 35% | 0.1% engine, 0.3% top | runs/engine-place-3.rst, runs/top-place-2.rst |
+| scan chains | at most 300 flops | longest 250 (engine), 256 (top) | runs/engine-place-3.rst, runs/top-place-2.rst |
 | insertion delay, partition / flat | 350 ps / 595 ps | not yet built (one untuned trial: 389 ps in the engine) | runs/engine-cts-trial.rst |
 | skew, partition / across boundaries | 80 ps / 100 ps | not yet built | |
 | hold buffers | under 8% of cell area | not yet built | |
@@ -57,7 +57,7 @@ Open (signoff/pending lists the misses with their figures):
 - The expansion rate is 0.278 a cycle against one, because each growth phase's find and pipeline latency is
   exposed on the workload's short lists.
 - Clock trees, routing, GDS, hand-off views, flat timing and every sign-off check beyond the bench have not run, so
-  the design is not signed off. The top was last placed with the engine at FWD_DEPTH 16.
+  the design is not signed off.
 - The locked limits plan 48,000 and 30,000 cells, twice the specification's estimates; the README holds the design
   to the estimates.
 
