@@ -15,7 +15,7 @@ macros on the east side, links on the south edge.
 
 ## Targets and results
 
-All figures are from commit 87603b2 (RTL unchanged since eb3b0ef, FWD_DEPTH 8), from the bench or the run named.
+All figures are from commit 8fda75b (RTL unchanged since eb3b0ef, FWD_DEPTH 8), from the bench or the run named.
 Nothing below comes from a routed or extracted layout yet, and the SRAM views are typical-only, so every timing
 figure is an estimate until sign-off.
 
