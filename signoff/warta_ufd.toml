@@ -34,3 +34,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis, in functional mode scan_en is 0"
+
+# PORT BUDGETS
+# Scan ports in functional mode, where the locked budgets do not reach them: the core chains take the syndrome
+# link's budget and the ring chains the ring's.
+[[timing.port]]
+name = ["scan_in[19]", "scan_in[39]", "scan_in[59]", "scan_in[79]", "scan_in[99]", "scan_in[119]", "scan_in[139]", "scan_in[159]", "scan_in[179]", "scan_out[19]", "scan_out[39]", "scan_out[59]", "scan_out[79]", "scan_out[99]", "scan_out[119]", "scan_out[139]", "scan_out[159]", "scan_out[179]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
