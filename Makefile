@@ -18,7 +18,7 @@ bench:
 	signoff run signoff/ufd_engine.toml --only lock,design,bench,mutants --out build/signoff/bench_engine
 
 # CONTINUOUS INTEGRATION
-ci: check-bank-map check-model bench ci-flow early check-floorplan-placed_gp
+ci: check-bank-map check-model bench ci-flow early check-floorplan
 	@echo "ci: 6 passed, 0 failed"
 
 early: ci-flow synth-rtl-warta_ufd

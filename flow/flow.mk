@@ -79,13 +79,6 @@ endef
 $(eval $(call check_rule,ufd_engine,place))
 $(eval $(call check_rule,warta_ufd,place))
 
-# CI holds the engine's globally placed database to the same rules, with its chains already stitched.
-.PHONY: check-floorplan-placed_gp
-check-floorplan-placed_gp: place_gp-ufd_engine
-	@cd $(FLOW_ROOT) && { env $(call flow_env,ufd_engine) FLOW_DB=build/ufd_engine/3_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl \
-	  > build/ufd_engine/reports/check_floorplan_gp.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' build/ufd_engine/reports/check_floorplan_gp.log; \
-	  grep -q '^check_floorplan: 0 failed' build/ufd_engine/reports/check_floorplan_gp.log && test $$status -eq 0; }
-
 # The top's netlist for the early sign-off run, with the engines as black boxes and no abstract needed.
 .PHONY: synth-rtl-warta_ufd
 synth-rtl-warta_ufd:
