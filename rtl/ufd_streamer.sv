@@ -428,8 +428,16 @@ module ufd_streamer
     issue_zero <= (read_address == read_last_address) && rounds_odd;
     if (issue_valid) begin
       data_half <= issue_half;
-      data_last <= issue_last;
       data_zero <= issue_zero;
+    end
+  end
+
+  // The output register copies this flag during reset, so it is reset too and edge_last is never unknown.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_last <= 1'b0;
+    end else if (issue_valid) begin
+      data_last <= issue_last;
     end
   end
 

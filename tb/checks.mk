@@ -1,0 +1,79 @@
+CHECKS := build/checks
+SCAN_NETLIST_ufd_engine ?= build/ufd_engine/6_final.v
+SCAN_NETLIST_warta_ufd ?= build/warta_ufd/6_final.v
+SCAN_REPORT_ufd_engine ?= build/ufd_engine/reports/scan_chains.rpt
+SCAN_REPORT_warta_ufd ?= build/warta_ufd/reports/scan_chains.rpt
+SCAN_BAD_CHAIN ?= 7
+RESET_FORM ?= elaborated
+CELL_MODELS := $(CHECKS)/cells/kit_cells.v
+
+.PHONY: scan-netlists scan-shift-ufd_engine scan-shift-warta_ufd scan-shift-bad
+.PHONY: reset-sim reset-sim-ufd_engine reset-sim-warta_ufd reset-sim-bad
+
+# CELL MODELS
+$(CELL_MODELS): tb/scan/cell_models.tcl
+	@mkdir -p $(dir $@)
+	@CELL_MODELS=$@ yosys -q -l $(CHECKS)/cells/cell_models.log -c tb/scan/cell_models.tcl > /dev/null
+
+# NETLISTS FROM PLACEMENT
+# Netlists of the placed databases, for the scan checks before routing
+# (make scan-shift-LEVEL SCAN_NETLIST_ufd_engine=build/checks/netlists/ufd_engine.v ...)
+scan-netlists:
+	@mkdir -p $(CHECKS)/netlists
+	@NETLIST_DB=build/ufd_engine/3_place.odb NETLIST_OUT=$(CHECKS)/netlists/ufd_engine.v \
+	  openroad -no_init -no_splash -exit tb/scan/write_netlist.tcl > $(CHECKS)/netlists/ufd_engine.log 2>&1
+	@NETLIST_DB=build/warta_ufd/3_place.odb NETLIST_OUT=$(CHECKS)/netlists/warta_ufd.v \
+	  BLOCK_LEFS=build/ufd_engine/abstract/ufd_engine.lef \
+	  openroad -no_init -no_splash -exit tb/scan/write_netlist.tcl > $(CHECKS)/netlists/warta_ufd.log 2>&1
+	@ls -l $(CHECKS)/netlists/*.v
+
+# SCAN SHIFT
+scan-shift-ufd_engine: $(CELL_MODELS)
+	@tb/scan/scan_shift.sh ufd_engine $(CHECKS)/scan_ufd_engine $(SCAN_NETLIST_ufd_engine) $(SCAN_NETLIST_ufd_engine) \
+	  $(CELL_MODELS) ufd_engine=$(SCAN_REPORT_ufd_engine)
+
+scan-shift-warta_ufd: $(CELL_MODELS)
+	@tb/scan/scan_shift.sh warta_ufd $(CHECKS)/scan_warta_ufd $(SCAN_NETLIST_warta_ufd) $(SCAN_NETLIST_ufd_engine) \
+	  $(CELL_MODELS) ufd_engine=$(SCAN_REPORT_ufd_engine) warta_ufd=$(SCAN_REPORT_warta_ufd)
+
+# The engine netlist with the scan input of one flop moved to a functional net must fail on that chain alone.
+scan-shift-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan_bad
+	@python3 tb/scan/break_chain.py $(SCAN_NETLIST_ufd_engine) $(SCAN_BAD_CHAIN) $(CHECKS)/scan_bad/ufd_engine.v \
+	  --models $(CELL_MODELS) tb/scan/icg_model.v rtl/models/fakeram7_256x32.sv rtl/models/fakeregfile_128x64.sv
+	@tb/scan/scan_shift.sh ufd_engine $(CHECKS)/scan_bad/run $(CHECKS)/scan_bad/ufd_engine.v \
+	  $(CHECKS)/scan_bad/ufd_engine.v $(CELL_MODELS) ufd_engine=$(SCAN_REPORT_ufd_engine) \
+	  > $(CHECKS)/scan_bad/check.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|^scan-shift' $(CHECKS)/scan_bad/check.log; \
+	  if [ $$status -eq 0 ]; then echo "scan-shift-bad: the check passed a broken chain" >&2; exit 1; fi; \
+	  grep -q -E '^FAIL chain +$(SCAN_BAD_CHAIN) .*pattern not received' $(CHECKS)/scan_bad/check.log \
+	    && grep -q '^scan-shift ufd_engine: 19 chains passed, 1 failed' $(CHECKS)/scan_bad/check.log \
+	    || { echo "scan-shift-bad: expected chain $(SCAN_BAD_CHAIN) alone to fail in simulation" >&2; exit 1; }; \
+	  echo "scan-shift-bad: broken chain $(SCAN_BAD_CHAIN) found as expected"
+
+# RESET SIMULATION
+# RESET_FORM=source gives Icarus the RTL files themselves, which it cannot compile yet.
+reset-sim-ufd_engine reset-sim-warta_ufd: reset-sim-%:
+	@tb/scan/reset_sim.sh $* $(CHECKS)/reset_$* $(RESET_FORM)
+
+# One pass or failure for each level
+reset-sim:
+	@passed=0; failed=0; \
+	  for level in ufd_engine warta_ufd; do \
+	    if tb/scan/reset_sim.sh $$level $(CHECKS)/reset_$$level $(RESET_FORM); then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	  done; \
+	  echo "reset-sim: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The top without the reset of the dispatcher's holding flags must show syn_ready at X.
+reset-sim-bad:
+	@mkdir -p $(CHECKS)/reset_bad
+	@python3 tb/scan/remove_reset.py rtl/ufd_dispatch.sv holding $(CHECKS)/reset_bad/ufd_dispatch.sv
+	@tb/scan/reset_sim.sh warta_ufd $(CHECKS)/reset_bad/run $(RESET_FORM) \
+	  rtl/ufd_dispatch.sv=$(CHECKS)/reset_bad/ufd_dispatch.sv > $(CHECKS)/reset_bad/check.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|reset-sim)' $(CHECKS)/reset_bad/check.log; \
+	  if [ $$status -eq 0 ]; then echo "reset-sim-bad: the check passed a missing reset" >&2; exit 1; fi; \
+	  grep -q '^FAIL control syn_ready: X or Z' $(CHECKS)/reset_bad/check.log \
+	    && grep -q -E '^reset-sim warta_ufd: [0-9]+ passed, [1-9][0-9]* failed$$' $(CHECKS)/reset_bad/check.log \
+	    || { echo "reset-sim-bad: expected syn_ready at X in a completed run" >&2; exit 1; }; \
+	  echo "reset-sim-bad: missing reset of holding found as expected"
