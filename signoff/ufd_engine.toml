@@ -52,3 +52,26 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ufd_engine_ctrl"
+text = ["phase_next = CLEAR"]
+reason = "phase is reset to CLEAR and otherwise loads phase_next, which every case item sets to one of the eleven enumerated phases, so codes 11 to 15 never occur and the default item is unreachable"
+
+[[coverage.exclude]]
+module = "ufd_streamer"
+text = ["default: begin"]
+reason = "state is reset to IDLE and every case item loads one of the six enumerated states, so codes 6 and 7 never occur and the default item of the state case is unreachable"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["syn_data[125]", "syn_data[126]", "syn_data[127]"]
+reason = "bits 127 to 125 of a syndrome beat are ignored by the interface"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["busy", "core_rst_n_q", "u_ring_slice.header_flag", "u_ring_slice.overflow_flag", "u_ring_slice.clear_toggle", "u_ring_slice.g_counter[*].gray", "u_ring_slice.g_counter[*].count"]
+reason = "status levels and the clear toggle cross through ufd_sync; the counters cross in Gray code, and synthesis shares the Gray code's top bit with the binary count's"

@@ -25,6 +25,7 @@ class window_send;
   int engine;            // -1 when not steered
   int serial;
   longint first_cycle;
+  realtime done_time;    // edge that took the last map beat
   int edge_beat;
   int beats_accepted;
   int mismatches;
@@ -36,6 +37,7 @@ class window_send;
     this.engine = engine;
     this.serial = serial;
     first_cycle = -1;
+    done_time = 0;
     edge_beat = 0;
     beats_accepted = 0;
     mismatches = 0;
@@ -318,6 +320,8 @@ module warta_ufd_tb;
   int syn_gap_percent = 0;
   int edge_ready_percent = 100;
   bit syn_hold = 0;
+  window_send syn_pause_window;         // no beat of this window is offered from syn_pause_beat on
+  int syn_pause_beat = 0;
   bit syn_reset_hold = 0;               // from the pin falling until the reset has acted
 
   // flag expectations per engine since the last clear
@@ -449,6 +453,7 @@ module warta_ufd_tb;
       if (sent.mismatches > 1)
         fail($sformatf("%s (serial %0d): %0d map beats wrong in all", sent.item.name(), sent.serial, sent.mismatches));
       sent.done = 1;
+      sent.done_time = $realtime - core_half;
       void'(expect_queue.pop_front());
       maps_sent++;
       rounds_sent += sent.item.expected_rounds;
@@ -566,7 +571,7 @@ module warta_ufd_tb;
         current_window = send_queue.pop_front();
         syn_beat = 0;
       end
-      if (current_window != null) begin
+      if (current_window != null && !(current_window == syn_pause_window && syn_beat >= syn_pause_beat)) begin
         syn_valid = 1;
         syn_data = current_window.item.syndrome[syn_beat];
         syn_last = syn_beat == current_window.item.beats_in - 1;
@@ -1428,6 +1433,12 @@ module warta_ufd_tb;
     logic [31:0] words [$];
     logic [31:0] word;
     logic [15:0] value;
+    logic [15:0] windows_before;
+    window_send held;
+    window_send moving;
+    window_send timed;
+    ring_word probe;
+    realtime deadline;
 
     load_cases("workload");
     workload = loaded;
@@ -1500,6 +1511,45 @@ module warta_ufd_tb;
     wait_idle();
     ring_background = 0;
     check_counters("after windows with ring traffic", 0);
+
+    // a zero mask holds the next window until an engine is enabled
+    set_mask(16'h0000);
+    held = queue_window(workload[16], 3);
+    for (int k = 0; k < 300; k++) begin
+      @(posedge core_clk);
+      if (syn_ready !== 1'b0) fail("syn_ready is high with DISPATCH_MASK 0");
+    end
+    if (held.beats_accepted != 0) fail($sformatf("%0d beats accepted with DISPATCH_MASK 0", held.beats_accepted));
+    set_mask(16'h0008);
+    wait_accepted(held);
+
+    // a mask written between the beats of a window leaves it on its engine
+    syn_pause_window = queue_window(workload[17], 3);
+    syn_pause_beat = 1;
+    moving = syn_pause_window;
+    wait_accepted(moving);
+    set_mask(16'h0040);
+    read_register(0, TOP_STATUS_REG, value);
+    if (value[7:0] != 8'h08) fail($sformatf("top STATUS is %h while only engine 3 holds a window", value));
+    if (moving.beats_accepted != 1) fail($sformatf("%0d beats of the paused window accepted", moving.beats_accepted));
+    syn_pause_window = null;
+    void'(queue_window(workload[18], 6));
+    check_counters("after mask writes around a dispatch", 0);
+
+    // WINDOWS counts a map 2 core cycles plus 4 ring cycles after its last beat, at the node that serves the read
+    set_mask(16'h0001);
+    read_register(engine_hop(0), ENGINE_WINDOWS_REG, windows_before);
+    timed = queue_window(workload[19], 0);
+    wait_done(timed);
+    deadline = timed.done_time + 4 * core_half + 8 * ring_half;
+    do @(posedge ring_clk); while ($realtime + 2 * ring_half * (2 + engine_hop(0)) < deadline);
+    probe = ring_issue(ring_request(0, engine_hop(0), ENGINE_WINDOWS_REG, 16'd0));
+    ring_wait(probe);
+    if (probe.response[15:0] != windows_before + 16'd1)
+      fail($sformatf("engine 0 WINDOWS is %0d %0.1f ns after the last map beat, expected %0d",
+                     probe.response[15:0], deadline - timed.done_time, windows_before + 16'd1));
+    set_mask(16'h00ff);
+    check_counters("after the timed counter read", 0);
   endtask
 
   task automatic test_core_reset();
@@ -1576,6 +1626,24 @@ module warta_ufd_tb;
     note($sformatf("first window after the short core reset accepted %0d cycles after the pin rose", next.first_cycle - released));
     check_counters("after the mid-growth reset");
     ring_background = 0;
+
+    // maps held in the link stages by a stalled map link, then a reset, and another one during the bank clear
+    edge_ready_percent = 0;
+    for (int i = 30; i < 42; i++) void'(queue_window(workload[i]));
+    while (windows_accepted < ENGINES) @(posedge core_clk);
+    repeat (600) @(posedge core_clk);
+    if (edge_valid !== 1'b1) fail("no map beat waits on the stalled map link before the reset");
+    core_reset_assert();
+    repeat (6) @(posedge core_clk);
+    core_reset_release();
+    edge_ready_percent = 100;
+    repeat (CLEAR_CYCLES / 2) @(posedge core_clk);
+    core_reset_assert();
+    next = queue_window(workload[42]);
+    repeat (4) @(posedge core_clk);
+    core_reset_release();
+    wait_accepted(next);
+    check_counters("after resets with maps held and during the clear");
   endtask
 
   task automatic test_ring_reset();
