@@ -1,7 +1,7 @@
 export ROOT := $(CURDIR)
 THREADS ?= 4
 
-.PHONY: all lint bench check-bank-map early ci signoff clean
+.PHONY: all lint bench check-bank-map early ci signoff views own-checks power-sources clean
 
 all: bench
 
@@ -14,19 +14,53 @@ lint:
 	  $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") rtl/models/*.sv build/lint/icg_ports.sv
 
 bench:
-	signoff run signoff/warta_ufd.toml --only lock,design,bench,mutants --out build/signoff/bench_top
-	signoff run signoff/ufd_engine.toml --only lock,design,bench,mutants --out build/signoff/bench_engine
+	signoff run signoff/warta_ufd.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_top
+	signoff run signoff/ufd_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_engine
 
 # CONTINUOUS INTEGRATION
-ci: check-bank-map check-model bench ci-flow early check-floorplan
-	@echo "ci: 6 passed, 0 failed"
+ci: check-bank-map check-model bench reset-sim ci-flow early check-floorplan
+	@echo "ci: 7 passed, 0 failed"
 
 early: ci-flow synth-rtl-warta_ufd
 	signoff run signoff/ufd_engine.toml --early build/ufd_engine/3_place_gp.odb --out build/signoff/early_engine
 	signoff run signoff/warta_ufd.toml --early build/warta_ufd_rtl/1_synth.v --out build/signoff/early_top
 
+# SIGN-OFF
+# Every level is rebuilt to GDS, judged by the signoff command, then by the project's own scripts. Every step runs
+# even after a failure, and the target fails at the end if any did.
+SIGNOFF_LEVELS := ufd_engine warta_ufd
+OWN_CHECKS := scan-shift-ufd_engine scan-shift-warta_ufd reset-sim targets-ufd_engine targets-warta_ufd \
+  clocks-ufd_engine clocks-warta_ufd clocks-flat flat-timing
+
+signoff: gds-ufd_engine abstract-ufd_engine gds-warta_ufd
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-$$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
+
+# The bump array at the top, from the final grid
+power-sources: final-warta_ufd
+	$(PYTHON) scripts/bump_sources.py build/warta_ufd/6_final.def --out signoff/warta_ufd.power.toml
+
+# HAND-OFF VIEWS
+views: gds-ufd_engine abstract-ufd_engine gds-warta_ufd
+	@for level in $(SIGNOFF_LEVELS); do \
+	  mkdir -p build/views/$$level && \
+	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef build/views/$$level/ && \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/ || exit 1; \
+	done
+	cp build/ufd_engine/abstract/ufd_engine.lef build/ufd_engine/abstract/ufd_engine_*.lib build/views/ufd_engine/
+	@ls -l build/views/*
+
 include model/model.mk
 -include flow/flow.mk
+-include flow/reports.mk
+-include tb/checks.mk
 
 clean:
 	rm -rf build/*

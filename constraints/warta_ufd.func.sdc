@@ -73,9 +73,12 @@ foreach bit $ring_chains {
 }
 # Scan inputs reach only SI pins. With scan_en held at 0 every scan flop selects D, so no functional capture
 # depends on scan_in, and shift mode times these paths at 10 ns. Two cycles cover the wire to the north engines.
+# Sign-off's equiv check proves the first point: with scan_en at 0 the final netlist equals the synthesized one,
+# which has no scan_in.
 set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
 set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
-# A chain's last flop can sit anywhere on the die, and its output is only observed in shift mode at 10 ns.
+# A chain's last flop can sit anywhere on the die, and its output is only observed in shift mode at 10 ns, where
+# the scan shift simulation samples it.
 set_false_path -to [get_ports {scan_out[*]}]
 
 # CLOCK CROSSINGS

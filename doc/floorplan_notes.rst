@@ -151,7 +151,8 @@ Top size
 - die = core + 2.16 um on every side
 
 Partition origins sit on 0.144 um in x and 0.192 um in y, the common pitch of the engine's routing tracks, so the
-engine's pins stay on the top's tracks. The rounding leaves each channel between 11.95 and 12.10 um.
+engine's pins stay on the top's tracks. The column pitch is rounded down to that grid, which leaves every channel
+between columns at 11.952 um.
 
 .. list-table:: Top size at FWD_DEPTH = 8
    :header-rows: 1

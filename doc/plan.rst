@@ -394,6 +394,21 @@ Inside a partition the SRAM clock pins hang on the register tree, not on a separ
 the skew window. The top's own flops are delayed to the partitions' mean internal arrival. Each partition's
 constraints carry the latency its own tree achieves, and the top's tree balances to it.
 
+The tree is built as follows (``flow/ufd_engine/clock.tcl``, ``flow/warta_ufd/clock.tcl``):
+
+- Every clock gate is sized before the tree to ``ICGx2`` (up to 32 loads) or ``ICGx4``, in SLVT. The wrapper's
+  ``ICGx1_ASAP7_75t_R`` drives up to 248 flops, and its branch set an insertion delay of 422 ps in the first trial
+  (runs/engine-cts-1.rst).
+- Tree buffers are BUFx4, BUFx8 and BUFx12f in SLVT with M5 wire resistance, which took the engine's register mean
+  from 316 to 271 ps against LVT. The tree adds about 300 SLVT cells to a block.
+- The tree builder balances the gated branches against the free ones itself. The SRAM clock pins are taken off the
+  net before the tree, and each SRAM gets a BUFx4 beside its pins, fed from the ungated tree net whose arrival puts
+  the pins 30 ps ahead of the register mean.
+- Each partition's port budgets count from its own register mean (``at_mean_arrival``), so the partition's timing
+  view carries its latency from the clock pin. The top reads that latency from the partition's build, builds its
+  tree with the partitions' clock pins as sinks, and then delays the root of its own register tree until the top's
+  register mean equals the partition pins' mean arrival plus that latency, within 5 ps.
+
 Floorplan
 ---------
 

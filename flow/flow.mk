@@ -18,6 +18,10 @@ kit_libraries := $(wildcard $(foreach group,INVBUF_%_220122 SIMPLE_%_211120 AO_%
 common_tcl := flow/lib/flow.tcl flow/lib/kit.tcl
 block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/stamps/abstract.hash)
 
+kit_lefs := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram7_256x32.lef)
+kit_gds := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LR]_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds)
+
 # STAGES
 # stage_rule LEVEL NAME PREVIOUS OUTPUT INPUTS COMMAND
 define stage_rule
@@ -27,7 +31,7 @@ $(2)-$(1): $(if $(3),$(3)-$(1))
 endef
 
 define level_rules
-.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place_gp-$(1) place-$(1) cts-$(1)
+.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place_gp-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 synth-$(1): rtl-files-$(1)
 $(call stage_rule,$(1),synth,,1_synth.odb,$$($(1)_RTL) $(call block_views,$(1)) $(kit_libraries) flow/lib/synth.tcl flow/stages/netlist.tcl,\
   FLOW_RTL="$$($(1)_RTL)" sh -c 'yosys -c flow/lib/synth.tcl && $(OPENROAD) flow/stages/netlist.tcl')
@@ -39,8 +43,16 @@ $(call stage_rule,$(1),place_gp,pdn,3_place_gp.odb,flow/stages/place_gp.tcl scri
   $(OPENROAD) flow/stages/place_gp.tcl)
 $(call stage_rule,$(1),place,place_gp,3_place.odb,flow/stages/place.tcl flow/$(1)/eco.tcl constraints/$(1).func.sdc,\
   $(OPENROAD) flow/stages/place.tcl)
-$(call stage_rule,$(1),cts,place,4_cts.odb,flow/stages/cts.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc,\
+$(call stage_rule,$(1),cts,place,4_cts.odb,flow/stages/cts.tcl flow/lib/clock.tcl flow/$(1)/clock.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc,\
   $(OPENROAD) flow/stages/cts.tcl)
+$(call stage_rule,$(1),groute,cts,5_groute.odb,flow/stages/groute.tcl flow/lib/clock.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc,$(OPENROAD) flow/stages/groute.tcl)
+$(call stage_rule,$(1),route,groute,5_route.odb,flow/stages/route.tcl flow/$(1)/route.tcl,$(OPENROAD) flow/stages/route.tcl)
+$(call stage_rule,$(1),eco,route,5_eco.odb,flow/stages/eco.tcl flow/lib/clock.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc,$(OPENROAD) flow/stages/eco.tcl)
+$(call stage_rule,$(1),final,eco,6_final.odb,flow/stages/final.tcl flow/lib/clock.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc,$(OPENROAD) flow/stages/final.tcl)
+$(call stage_rule,$(1),gds,final,6_final.gds,scripts/def2gds.py $(foreach block,$(BLOCKS_$(1)),build/$(block)/6_final.gds),\
+  $(PYTHON_EXE) scripts/def2gds.py --def build/$(1)/6_final.def --top $(1) --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  --lef $(kit_lefs) $(foreach block,$(BLOCKS_$(1)),build/$(block)/abstract/$(block).lef) \
+  --gds $(kit_gds) $(foreach block,$(BLOCKS_$(1)),build/$(block)/6_final.gds) --allow-empty 'fake.*' --out build/$(1)/6_final.gds)
 
 rtl-files-$(1):
 	@test -n "$$($(1)_RTL)" || { echo "synth-$(1): no RTL file list" >&2; exit 1; }
@@ -59,9 +71,9 @@ $(foreach level,$(LEVELS),timing-$(level)): timing-%: place-%
 
 # HARDENED VIEWS
 .PHONY: abstract-ufd_engine
-abstract-ufd_engine: place-ufd_engine
+abstract-ufd_engine: final-ufd_engine
 	@cd $(FLOW_ROOT) && $(STAGE) abstract-ufd_engine build/ufd_engine/stamps/abstract.hash build/ufd_engine/abstract/ufd_engine.lef build/ufd_engine/logs/abstract.log \
-	  -- build/ufd_engine/stamps/place.hash flow/stages/abstract.tcl constraints/ufd_engine.func.sdc $(common_tcl) -- \
+	  -- build/ufd_engine/stamps/final.hash flow/stages/abstract.tcl flow/lib/clock.tcl constraints/ufd_engine.func.sdc $(common_tcl) -- \
 	  env $(call flow_env,ufd_engine) sh -c 'for corner in SS FF TT; do FLOW_CORNER=$$corner $(OPENROAD) flow/stages/abstract.tcl || exit 1; done'
 
 # FLOORPLAN CHECKS
@@ -114,8 +126,6 @@ constraints-ufd_engine: place_gp-ufd_engine
 	  env $(call flow_env,ufd_engine) sh -c 'for mode in func shift; do FLOW_MODE=$$mode $(OPENROAD) flow/stages/constraints.tcl || exit 1; done'
 
 # PICTURES
-kit_lefs := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram7_256x32.lef)
 .PHONY: images
 images: place-ufd_engine place-warta_ufd
 	@cd $(FLOW_ROOT) && mkdir -p doc/images && \

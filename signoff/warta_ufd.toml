@@ -1,4 +1,4 @@
-include = "signoff/warta_ufd.limits.toml"
+include = ["signoff/warta_ufd.limits.toml", "signoff/warta_ufd.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -25,9 +25,9 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "ufd_engine"
-lef = "build/ufd_engine/ufd_engine.lef"
+lef = "build/ufd_engine/abstract/ufd_engine.lef"
 gds = "build/ufd_engine/6_final.gds"
-lib = { slow = "build/ufd_engine/ufd_engine_slow.lib", fast = "build/ufd_engine/ufd_engine_fast.lib", typical = "build/ufd_engine/ufd_engine_typical.lib" }
+lib = { slow = "build/ufd_engine/abstract/ufd_engine_ss.lib", fast = "build/ufd_engine/abstract/ufd_engine_ff.lib", typical = "build/ufd_engine/abstract/ufd_engine_tt.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -49,3 +49,27 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.44]
 output_ns = [0.0, 0.44]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ufd_engine_ctrl"
+text = ["phase_next = CLEAR"]
+reason = "phase is reset to CLEAR and otherwise loads phase_next, which every case item sets to one of the eleven enumerated phases, so codes 11 to 15 never occur and the default item is unreachable"
+
+[[coverage.exclude]]
+module = "ufd_streamer"
+text = ["default: begin"]
+reason = "state is reset to IDLE and every case item loads one of the six enumerated states, so codes 6 and 7 never occur and the default item of the state case is unreachable"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset_sync.meta", "u_ring_reset_sync.meta"]
+modes = ["func"]
+reason = "each raw reset pin is sampled only by the first flop of its ufd_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst", "holding", "dispatch_mask", "u_collect.windows_out_gray", "u_collect.windows_out[15]", "u_dispatch.windows_in_gray", "u_dispatch.windows_in[15]"]
+reason = "status levels and the dispatch mask cross bit by bit through ufd_sync; the window counters cross in Gray code, and synthesis shares the Gray code's top bit with the binary count's"

@@ -13,7 +13,8 @@ set_thread_count $::env(FLOW_THREADS)
 set block_views {}
 foreach block [split [expr {[info exists ::env(FLOW_BLOCKS)] ? $::env(FLOW_BLOCKS) : ""}] ","] {
   if {$block eq ""} continue
-  dict set block_views $block $root/build/$block/abstract
+  set views_root [expr {[info exists ::env(FLOW_VIEWS_ROOT)] ? $::env(FLOW_VIEWS_ROOT) : "$root/build"}]
+  dict set block_views $block $views_root/$block/abstract
 }
 
 # Placement may use more flavours than synthesis, for repair.

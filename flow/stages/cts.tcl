@@ -1,23 +1,43 @@
 source $::env(FLOW_ROOT)/flow/lib/flow.tcl
+source $root/flow/lib/clock.tcl
+source $root/flow/$level/route.tcl
 
-load_design $build/3_place.odb
+# Both corners are loaded so that hold is repaired at FF while setup is repaired at SS.
+load_design $build/3_place.odb {SS FF}
 read_constraints $root/constraints/$level.func.sdc
 unset_case_analysis [get_ports $scan_enable]
+# Sign-off times the scan enable's setup only in shift mode, at 10 ns, so the flow leaves it out of setup repair.
+set_false_path -setup -from [get_ports $scan_enable]
 set_parasitics_model
 set_dont_use $repair_dont_use
 
+# CLOCK TREES
 source $root/flow/$level/clock.tcl
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement -max_displacement {30 50}
+report_clock_arrivals $build/reports/4_cts_arrivals.rpt
 
+# REPAIR
 # Port budgets follow the tree's mean arrival, so the SDC is read again once the tree exists.
 set ::clock_tree_built 1
 read_constraints $root/constraints/$level.func.sdc
 unset_case_analysis [get_ports $scan_enable]
+# Sign-off times the scan enable's setup only in shift mode, at 10 ns, so the flow leaves it out of setup repair.
+set_false_path -setup -from [get_ports $scan_enable]
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# Leaf buffers for the SRAM clock pins land near the far end of the pin channels, up to 40 um from a row.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement -max_displacement {30 50}
+optimize_mirroring
 check_placement -verbose
+global_connect
 
-report_clock_skew > $build/reports/4_cts_skew.rpt
+estimate_parasitics -placement
+report_clock_arrivals $build/reports/4_cts_arrivals_repaired.rpt
 report_stage 4_cts
+report_worst_slack -min >> $build/reports/4_cts.rpt
+report_tns -min >> $build/reports/4_cts.rpt
 write_db $build/4_cts.odb

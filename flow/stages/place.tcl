@@ -4,6 +4,8 @@ load_design $build/3_place_gp.odb
 read_constraints $root/constraints/$level.func.sdc
 # The scan enable is left free here, so that repair buffers its net and sees the shift paths.
 unset_case_analysis [get_ports $scan_enable]
+# Sign-off times the scan enable's setup only in shift mode, at 10 ns, so the flow leaves it out of setup repair.
+set_false_path -setup -from [get_ports $scan_enable]
 set_parasitics_model
 set_dont_use $repair_dont_use
 estimate_parasitics -placement

@@ -20,7 +20,9 @@ set core_y1 [expr {$core_margin + $core_height}]
 
 # PARTITIONS
 # u_engine0..3 form the south row west to east and u_engine4..7 the row above. Origins sit on the
-# common pitch of the partition's routing tracks so that its pins stay on the top's tracks.
+# common pitch of the partition's routing tracks so that its pins stay on the top's tracks, and the column pitch
+# is rounded down to it so that no channel is wider than planned.
+set column_pitch [expr {floor(($partition_width + $partition_channel) / 0.144 + 1e-6) * 0.144}]
 set partitions {}
 set keepouts {}
 for {set index 0} {$index < 2 * $partition_columns} {incr index} {
@@ -30,7 +32,7 @@ for {set index 0} {$index < 2 * $partition_columns} {incr index} {
   }
   set column [expr {$index % $partition_columns}]
   set row [expr {$index / $partition_columns}]
-  set x [expr {[snap [expr {$core_x0 + $column * ($partition_width + $partition_channel)}] 0.144] + ($column ? 0.144 : 0)}]
+  set x [expr {[snap $core_x0 0.144] + $column * $column_pitch}]
   set y [expr {[snap [expr {$core_y0 + $strip_height + $row * ($partition_height + $partition_channel)}] 0.192] + 0.192}]
   place_macro -macro_name u_engine$index -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
