@@ -133,9 +133,8 @@ if {$is_top} {
       lappend boxes [list [$inst getName] [microns [$b xMin]] [microns [$b yMin]] [microns [$b xMax]] [microns [$b yMax]]]
     }
     if {[llength $boxes] < 2} { error "[llength $boxes] instances of $partition_master" }
-    set region [$block findRegion strip]
-    if {$region eq "NULL"} { error "no region strip" }
-    set strip_top [tcl::mathfunc::max {*}[lmap box [$region getBoundaries] {microns [$box yMax]}]]
+    # The strip's fence is removed at the clock tree, so the strip is taken as planned in the settings.
+    set strip_top [expr {[microns [[$block getCoreArea] yMin]] + $strip_height}]
 
     set gaps {}
     foreach a $boxes {

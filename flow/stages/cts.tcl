@@ -3,7 +3,7 @@ source $root/flow/lib/clock.tcl
 source $root/flow/$level/route.tcl
 
 # Both corners are loaded so that hold is repaired at FF while setup is repaired at SS.
-load_design $build/3_place.odb {SS FF}
+load_design $build/4_cts_tree.odb {SS FF}
 read_constraints $root/constraints/$level.func.sdc
 unset_case_analysis [get_ports $scan_enable]
 # Sign-off times the scan enable's setup only in shift mode, at 10 ns, so the flow leaves it out of setup repair.
@@ -12,7 +12,9 @@ set_parasitics_model
 set_dont_use $repair_dont_use
 
 # CLOCK TREES
-source $root/flow/$level/clock.tcl
+if {[file exists $root/flow/$level/clock_partitions.tcl]} {
+  source $root/flow/$level/clock_partitions.tcl
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement -max_displacement {30 50}
@@ -29,7 +31,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+# Hold repair stops at the buffer limit with the rest unrepaired, so the stage goes on and reports what is left.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement -max_displacement {30 50}
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,6 @@
 # REPAIR AFTER THE TREE
 set hold_margin 10                        ;# flat timing reads a block's hold a few ps worse than alone
-set hold_buffer_limit 8
+set hold_buffer_limit 25                   ;# per cent of instances; the link stages face the partitions across short wires
 
 # GLOBAL ROUTE
 set route_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.20}
