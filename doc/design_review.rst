@@ -46,7 +46,8 @@ run. Bench runs are named by their plusargs (``test=NAME``), model checks by the
    * - R8. Gated flops with a synchronous reset keep stale values after a reset or a scan shift
      - serious
      - Every clock gate's enable is forced on during its domain's reset.
-     - runs ``scan_reset``, ``core_reset``; the four-state reset simulation of the netlists (not yet built)
+     - runs ``scan_reset``, ``core_reset``; ``make reset-sim`` (Icarus, four-state, on the RTL as Yosys elaborates
+       it, from power-on only; it found ``edge_last`` unknown after reset, fixed in the streamer)
    * - R9. The loader's list overflows on the largest window with every vertex a defect
      - minor
      - A push that finds the list full is dropped, and the next round scans every vertex of the window. This covers the loader's list too.

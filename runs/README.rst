@@ -121,3 +121,43 @@ stood that hour; their records say which RTL they read.
      - -
      - -
      - 3,163
+   * - engine-cts-1
+     - 1b60645
+     - ufd_engine
+     - clock tree and repair
+     - -3.1
+     - -37.5
+     - +7.6
+     - -
+     - -
+     - 5,250
+   * - engine-route-1
+     - 77fdaec (streamer before 9266368)
+     - ufd_engine
+     - detailed route, fill, trial sign-off
+     - -14.5
+     - -42.2
+     - -8.0 (shift, FF)
+     - 0
+     - 0
+     - 5,259
+   * - engine-route-2
+     - 1b60645, then this commit's ECO and extraction stages
+     - ufd_engine
+     - detailed route, GDS, views, whole sign-off run
+     - -19.0
+     - -339
+     - -9.1 (shift, FF)
+     - 0
+     - 0
+     - 5,265
+   * - top-route-1
+     - this commit
+     - warta_ufd
+     - clock tree; global routing stopped with overflow
+     - -77.7 (after the tree)
+     - -553
+     - -50.5 (after the tree)
+     - not removed after 20 extra passes
+     - -
+     - 3,928
