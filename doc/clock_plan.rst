@@ -86,15 +86,21 @@ Measured after the tree and repair on the top of runs/top-route-1.rst, with plac
      - 427.5
      - 514.8
      - 589.9
-   * - partition clock pins, both clocks (16)
+   * - partition clock pins on core_clk (8)
      - 258.5
-     - 408.0
+     - 317.2
+     - 374.6
+   * - partition clock pins on ring_clk (8)
+     - 330.5
+     - 498.8
      - 611.5
 
 The balance loop ended with the top's ``core_clk`` registers at 605.8 ps (SS) and 353.4 ps (FF) against the
 partitions' registers at 556.3 and 403.9, so the boundary sees about 50 ps of skew at each corner, in opposite
-directions. The partitions' flops arrive at about 610 ps from the top's clock pin at SS, over the 595 ps flat
-budget, and the top's own registers spread over 104 ps. Both are listed as open: the second tree to the partition
+directions. The partitions' clock pins are 116 ps apart among themselves (budget 245 ps to each pin, reached at
+none), so their flops arrive at about 610 ps from the top's clock pin at SS, over the 595 ps flat budget, and the
+top's own registers spread over 104 ps (``make clocks-warta_ufd`` on the tree's database with placement estimates,
+runs/reports/top_clocks_cts.txt). Both are listed as open: the second tree to the partition
 pins is slow (317 ps to the pins on average), and the delay chain that waits for it is made of buffers, which
 scale differently from the wire-heavy second tree between SS and FF. Flat figures from routed parasitics do not
 exist yet, because the top is not routed.

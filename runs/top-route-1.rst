@@ -36,3 +36,14 @@ over and goes on, so that the top can be routed and judged. The cause is the tre
 view asks for data 110 to 160 ps after its clock pin, while the link stages' gated branches arrive up to 110 ps
 apart inside the top. Closing it needs the link stages' branches balanced to the partitions' pins, which is the
 next work on the top.
+
+Global routing
+--------------
+
+Global routing of the top after the tree (32,719 instances, 6,545 of them hold buffers in the 20 um strip) found
+overflow on its first pass and was still removing it after 22 extra passes, over 25 minutes, when it was stopped
+(``[INFO GRT-0102] Start extra iteration 22/100``). No congestion map was written, because the router writes it at
+the end. The hold buffers on the link stages' outputs crowd the strip, where every link stage already stands, so
+the next attempt starts from the tree, not from the router's settings. The clock report of the tree's database
+(runs/reports/top_clocks_cts.txt) shows what to change: the partitions' clock pins arrive 258 to 375 ps from the
+clock pin, against 245 ps planned, and the top's registers spread over 104 ps.
