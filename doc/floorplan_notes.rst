@@ -212,3 +212,13 @@ Signals route on M2 to M7 and clocks on M4 to M7 (top_layer M7). The strip and t
 and M5 and M6 straps at 5.4 um. M7 straps (0.288 um, 10.8 um pitch) cross the partitions and connect to their M6
 supply pins through a macro grid. M8 and M9 straps (1.6 um, 21.6 um pitch) carry the supply, and M9 holds the top's
 supply pins. V6 and V8 arrays use a cut pitch of 0.078 and 0.114 um to keep the via spacing rules.
+
+Bump array
+----------
+
+The top is fed from an area array of bumps over the die, not from its whole M9 grid. The array has 6 rows and 14
+columns at a pitch of 43.2 um by 45 um (42 VDD and 42 VSS bumps in a checkerboard), so bumps of one rail stand
+62 um apart on the diagonal. Each column stands over every second pair of VDD and VSS stripes on M9, and each bump
+is modelled as a 16 um pad that feeds its own rail's stripe at nine points 2 um apart. ``make power-sources``
+writes these points from the final DEF into signoff/warta_ufd.power.toml (``scripts/bump_sources.py``). The
+static drop at the top has not been run, because the top is not routed.

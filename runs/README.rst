@@ -158,6 +158,6 @@ stood that hour; their records say which RTL they read.
      - -77.7 (after the tree)
      - -553
      - -50.5 (after the tree)
-     - not removed after 20 extra passes
+     - not removed after 22 extra passes
      - -
      - 3,928
