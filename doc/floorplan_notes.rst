@@ -3,7 +3,7 @@ Floorplan notes
 
 The engine partition is a rectangle with its long side on the south edge, where both links enter. Its record
 banks sit along the north edge and its list macros on the east side, so the logic between them and the south pins
-has one contiguous region. The top places the eight partitions in two rows over a 20 um strip along its own south
+has one contiguous region. The top places the eight partitions in two rows over a 36 um strip along its own south
 edge, and that strip holds every top register. All sizes below are derived by the flow from the netlist it places
 (flow/ufd_engine/floorplan.tcl and flow/warta_ufd/floorplan.tcl), so they follow the RTL when it changes.
 
@@ -146,13 +146,17 @@ the SI pins and the chains' last flops, which shift at 10 ns.
 Top size
 --------
 
-- core width = 4 x engine die width + 3 x 12 um, rounded down to 0.144 um, plus 0.576 um
-- core height = 20 um strip + 2 x engine die height + 12 um, rounded down to 0.54 um, plus 0.54 um
+- core width = 11.952 um + 3 x column pitch + engine die width + 12 um, rounded down to 0.054 um, where the
+  column pitch is engine die width + 12 um rounded down to 0.144 um
+- core height = 36 um strip + 2 x engine die height + 12 um, rounded down to 0.54 um, plus 0.54 um
 - die = core + 2.16 um on every side
 
 Partition origins sit on 0.144 um in x and 0.192 um in y, the common pitch of the engine's routing tracks, so the
 engine's pins stay on the top's tracks. The column pitch is rounded down to that grid, which leaves every channel
-between columns at 11.952 um.
+between columns at 11.952 um. Channels of the same width separate the outer columns from the core's west and east
+edges, because the west column's ring and scan pins and the east column's ring outputs face them. With the
+partitions flush against the core edge, those pins had only the 2.16 um die margin for their wires, and global
+routing overflowed there on M3 and M5 (runs/top-route-2.rst).
 
 .. list-table:: Top size at FWD_DEPTH = 8
    :header-rows: 1
@@ -164,13 +168,24 @@ between columns at 11.952 um.
    * - engine die
      - 139.104 x 116.640 um
    * - top core
-     - 592.992 x 265.680 um
+     - 616.194 x 281.340 um
    * - top die
-     - 597.312 x 270.000 um
-
-The rounding of the core height leaves 0.288 um between the north row and the core's top edge, room for one row.
+     - 620.514 x 285.660 um
 
 The top floorplan is about 546 x 250 um once an engine is near 24,000 cells.
+
+Strip height
+------------
+
+The strip is sized by its horizontal wiring, not by its cells, which fill about a quarter of it. The link buses
+run along the strip between the port stages at the south pins and each partition's link stages, so a vertical cut
+through the strip near its centre is crossed by about 970 nets on the placed top (bounding boxes of the placed
+netlist, runs/top-route-2.rst). The partitions use M2 to M6 themselves, so these nets have only the strip's
+horizontal layers. After the global router's adjustments, M2, M4 and M6 give about 47 tracks per um of strip
+height, so the planned 20 um strip holds about 940 tracks. Its global routing still had overflow after ten extra
+passes on a database without a single hold buffer, and after 22 with the hold buffers (runs/top-route-1.rst). At
+36 um the strip holds about 1,700 tracks, which leaves room for Steiner detours, multi-pin nets and the local
+wiring of the cells on M2. The die grows by 15.7 um in height.
 
 Top placement
 -------------

@@ -405,9 +405,21 @@ The tree is built as follows (``flow/ufd_engine/clock.tcl``, ``flow/warta_ufd/cl
   net before the tree, and each SRAM gets a BUFx4 beside its pins, fed from the ungated tree net whose arrival puts
   the pins 30 ps ahead of the register mean.
 - Each partition's port budgets count from its own register mean (``at_mean_arrival``), so the partition's timing
-  view carries its latency from the clock pin. The top reads that latency from the partition's build, builds its
-  tree with the partitions' clock pins as sinks, and then delays the root of its own register tree until the top's
-  register mean equals the partition pins' mean arrival plus that latency, within 5 ps.
+  view carries its latency from the clock pin. The top reads that latency from the partition's build.
+- The top's ungated registers are cut along the strip into groups of 24 neighbours behind a tap buffer, and the
+  tree builder builds only the subtrees below the taps and the clock gates. Above them the top builds two trees of
+  its own from a buffer at the clock pin (``flow/warta_ufd/clock_partitions.tcl``). One reaches the eight partition
+  clock pins and the other the taps and gates. Each halves its sinks along the strip, with a node buffer in the
+  strip under each half's centre and a repeater on every wire longer than 80 um. A partition pin has a leaf buffer
+  beside it, and the earlier pins get buffers in front of their leaf until all arrive within one buffer of the
+  latest.
+- The top's registers are then balanced group by group, a group being the registers below one gate or tap. A link
+  stage's group aims at its own partition's register arrival (pin plus latency) and every other group at the
+  partitions' mean, on the mean of the SS and FF differences. While every group is early the top's root is
+  delayed, so that most of the delay lies on the trunk that all groups share and hold checks between them get it
+  back as common path. Each group still early then gets buffers in front of its gate or tap. The first version,
+  with the tree builder's tree over the whole strip and one delay chain, left the link stages' groups 100 ps apart
+  and 3,049 hold misses into the partitions (runs/top-route-1.rst).
 
 Floorplan
 ---------

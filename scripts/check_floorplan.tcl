@@ -207,6 +207,12 @@ if {$level eq "ufd_engine"} {
       if {![near [lindex $boxes $i 1] [lindex $boxes 0 1] 0.001]} { lappend problems "row $row not level" }
     }
   }
+  dict for {row boxes} $rows {
+    set west [expr {[lindex $boxes 0 0] - $core_x0}]
+    set east [expr {$core_x1 - [lindex $boxes end 2]}]
+    lappend gaps [format %.3f $west] [format %.3f $east]
+    if {![near $west $partition_channel 0.2] || ![near $east $partition_channel 0.2]} { lappend problems "row $row edges $west $east" }
+  }
   set row_gap [expr {[lindex [dict get $rows 1] 0 1] - [lindex [dict get $rows 0] 0 3]}]
   lappend gaps [format %.3f $row_gap]
   if {![near $row_gap $partition_channel 0.2]} { lappend problems "row gap $row_gap" }
@@ -240,7 +246,11 @@ if {$level eq "ufd_engine"} {
 }
 
 # SCAN CHAINS
-# Each chain is walked from its scan_in port through SI and QN to its scan_out port, across repair buffers.
+# Each chain is walked from its scan_in port through SI and QN to its scan_out port, across repair buffers and
+# the delay cells that the top's repair may use as buffers.
+proc is_buffer {inst} {
+  return [string match {[BH][UB]*} [[$inst getMaster] getName]]
+}
 proc fanout_through_buffers {net} {
   set found {}
   set queue [list $net]
@@ -255,7 +265,7 @@ proc fanout_through_buffers {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      } elseif {[is_buffer $inst]} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
@@ -270,7 +280,7 @@ proc source_port {net} {
     lassign $driver kind object
     if {$kind eq "port"} { return $object }
     set inst [$object getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+    if {![is_buffer $inst]} { return "" }
     set net [[$inst findITerm A] getNet]
   }
   return ""

@@ -1,7 +1,8 @@
 # SETTINGS
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set cts_options {}
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set tap_fanout 24                         ;# ungated registers behind one tap
 set gate_fanout_split 32
 set gate_master_small ICGx2_ASAP7_75t_SL
 set gate_master_large ICGx4_ASAP7_75t_SL
@@ -25,20 +26,60 @@ foreach gate [clock_gates] {
 detailed_placement
 
 # PARTITION CLOCK PINS
-# The partitions' clock pins are taken off the net, so that the top's tree serves its own flops and gates alone.
-set partition_pins {}
+# The partitions' clock pins are taken off the net. The next stage gives them a tree of their own.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} continue
   foreach clock {core_clk ring_clk} {
-    set iterm [$inst findITerm $clock]
-    dict lappend partition_pins $clock $iterm
-    $iterm disconnect
+    [$inst findITerm $clock] disconnect
   }
 }
 
-# TOP TREES
+# TAPS
+# The ungated registers are cut along the strip into groups of neighbours, each behind a tap buffer at its centre.
+# The tree builder then builds only the subtrees below the taps and the clock gates, and the next stage
+# distributes the clock to the taps and gates over a tree whose trunk all of them share.
+set subtree_nets {}
+foreach clock {core_clk ring_clk} {
+  set port_net [$block findNet $clock]
+  set registers {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend registers [list $iterm $x $y]
+  }
+  set registers [lsort -integer -index 1 $registers]
+  set taps [expr {([llength $registers] + $tap_fanout - 1) / $tap_fanout}]
+  for {set tap 0} {$tap < $taps} {incr tap} {
+    set first [expr {$tap * [llength $registers] / $taps}]
+    set last [expr {($tap + 1) * [llength $registers] / $taps - 1}]
+    set members [lrange $registers $first $last]
+    set x [expr {round([mean [lmap member $members {lindex $member 1}]])}]
+    set y [expr {round([mean [lmap member $members {lindex $member 2}]])}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] clktap_${clock}_$tap]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clktap_${clock}_$tap]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    lappend subtree_nets [$net getName]
+  }
+}
+foreach gate [clock_gates] {
+  lappend subtree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+detailed_placement
+
+# SUBTREES
+# The tree builder splits -clk_nets on spaces, so names with escaped brackets must not be braced as list elements.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable {*}$cts_options
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -clk_nets [join $subtree_nets " "]
 set_propagated_clock [all_clocks]
 
 detailed_placement -max_displacement {30 50}

@@ -1,9 +1,12 @@
 # DIE SIZE
-# Two rows of four partitions over the south strip, with plain channels between them.
+# Two rows of four partitions over the south strip, with plain channels between them and beside the outer columns,
+# whose west and east pins need room for their wires.
 set partition [[ord::get_db] findMaster $partition_master]
 set partition_width [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
-set core_width [expr {[snap [expr {$partition_columns * $partition_width + ($partition_columns - 1) * $partition_channel}] 0.144] + 0.576}]
+set column_pitch [expr {floor(($partition_width + $partition_channel) / 0.144 + 1e-6) * 0.144}]
+set column_offset [expr {[snap [expr {$core_margin + $partition_channel}] 0.144] - $core_margin}]
+set core_width [snap [expr {$column_offset + ($partition_columns - 1) * $column_pitch + $partition_width + $partition_channel}] 0.054]
 set core_height [expr {[snap [expr {$strip_height + 2 * $partition_height + $partition_channel}] 0.54] + 0.54}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -22,7 +25,6 @@ set core_y1 [expr {$core_margin + $core_height}]
 # u_engine0..3 form the south row west to east and u_engine4..7 the row above. Origins sit on the
 # common pitch of the partition's routing tracks so that its pins stay on the top's tracks, and the column pitch
 # is rounded down to it so that no channel is wider than planned.
-set column_pitch [expr {floor(($partition_width + $partition_channel) / 0.144 + 1e-6) * 0.144}]
 set partitions {}
 set keepouts {}
 for {set index 0} {$index < 2 * $partition_columns} {incr index} {
@@ -32,7 +34,7 @@ for {set index 0} {$index < 2 * $partition_columns} {incr index} {
   }
   set column [expr {$index % $partition_columns}]
   set row [expr {$index / $partition_columns}]
-  set x [expr {[snap $core_x0 0.144] + $column * $column_pitch}]
+  set x [expr {$core_x0 + $column_offset + $column * $column_pitch}]
   set y [expr {[snap [expr {$core_y0 + $strip_height + $row * ($partition_height + $partition_channel)}] 0.192] + 0.192}]
   place_macro -macro_name u_engine$index -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM

@@ -20,7 +20,7 @@ set scan_first_stage {*.meta*}          ;# first flop of ufd_sync and ufd_reset_
 set partition_master ufd_engine
 set partition_columns 4
 set partition_channel 12.0
-set strip_height 20.0
+set strip_height 36.0                     ;# sized by the link buses' horizontal tracks, not by cell area
 set core_margin 2.16
 set min_row_width 6.0
 set pin_layer_horizontal M4
@@ -38,5 +38,8 @@ set upper_strap_pitch 21.6
 set place_flavours {LVT RVT SLVT}          ;# SLVT only where repair needs it
 set slvt_limit 0.35
 set place_density 0.60
-set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFHQN* DFFL* SDFL* DHL* DLL*}
+# The top leaves the HB delay cells free, because its scan and port paths need tens of ps of hold each and a chain
+# of BUFx2 for each would crowd the strip.
+set repair_dont_use {*x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* INVxp*_ASAP7* HAxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7*
+  NOR*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFHQN* DFFL* SDFL* DHL* DLL*}
 set setup_margin 0
