@@ -84,6 +84,18 @@ proc scan_clock_of {inst} {
   return ""
 }
 
+# The clock gate that drives a flop's clock pin, or "" for an ungated flop
+proc scan_gate_of {inst} {
+  set driver [scan_driver [[$inst findITerm CLK] getNet]]
+  if {[lindex $driver 0] eq "pin"} {
+    set source [[lindex $driver 1] getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      return [$source getName]
+    }
+  }
+  return ""
+}
+
 proc scan_is_first_stage {inst} {
   return [string match $::scan_first_stage [$inst getName]]
 }
@@ -97,19 +109,54 @@ proc scan_domains {} {
 }
 
 # STITCH
-proc scan_order {flops} {
-  set placed {}
+# A level can ask for its chains to follow its clock gates: the flops below one gate stay neighbours in a chain, west
+# to east, and the gates follow each other by the x of their flops' centre. Shift paths between neighbours then share
+# the clock tree down to the gate's own subtree, which leaves little skew for hold repair to make up. Otherwise
+# chains are cut by height and run east along their lower half and back west along the upper half.
+proc scan_by_gate {} {
+  return [expr {[info exists ::scan_order_by_gate] && $::scan_order_by_gate}]
+}
+
+proc scan_gate_sequence {flops} {
+  set groups {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    lappend placed [list $x $y $inst]
+    dict lappend groups [scan_gate_of $inst] [list $x $inst]
   }
-  set placed [lsort -integer -index 1 $placed]
-  set half [expr {[llength $placed] / 2}]
-  set east [lsort -integer -index 0 [lrange $placed 0 [expr {$half - 1}]]]
-  set west [lsort -integer -decreasing -index 0 [lrange $placed $half end]]
-  set order {}
-  foreach item [concat $east $west] {
-    lappend order [lindex $item 2]
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum 0.0
+    foreach member $members {
+      set sum [expr {$sum + [lindex $member 0]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] [lsort -integer -index 0 $members]]
+  }
+  set sequence {}
+  foreach group [lsort -real -index 0 $keyed] {
+    foreach member [lindex $group 1] {
+      lappend sequence [lindex $member 1]
+    }
+  }
+  return $sequence
+}
+
+proc scan_order {flops} {
+  if {[scan_by_gate]} {
+    set order $flops
+  } else {
+    set placed {}
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      lappend placed [list $x $y $inst]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set half [expr {[llength $placed] / 2}]
+    set east [lsort -integer -index 0 [lrange $placed 0 [expr {$half - 1}]]]
+    set west [lsort -integer -decreasing -index 0 [lrange $placed $half end]]
+    set order {}
+    foreach item [concat $east $west] {
+      lappend order [lindex $item 2]
+    }
   }
 
   # A chain must not end on a synchronizer's first stage.
@@ -134,13 +181,17 @@ proc scan_stitch {} {
     lassign $range first last
     set count [expr {$last - $first + 1}]
     set flops [dict get $domains $clock]
-    set placed {}
-    foreach inst $flops {
-      lappend placed [list [lindex [$inst getLocation] 1] $inst]
-    }
-    set flops {}
-    foreach item [lsort -integer -index 0 $placed] {
-      lappend flops [lindex $item 1]
+    if {[scan_by_gate]} {
+      set flops [scan_gate_sequence $flops]
+    } else {
+      set placed {}
+      foreach inst $flops {
+        lappend placed [list [lindex [$inst getLocation] 1] $inst]
+      }
+      set flops {}
+      foreach item [lsort -integer -index 0 $placed] {
+        lappend flops [lindex $item 1]
+      }
     }
     set length [expr {int(ceil(double([llength $flops]) / $count))}]
     if {$length > $::scan_max_length} {

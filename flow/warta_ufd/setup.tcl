@@ -15,6 +15,7 @@ set scan_out_port scan_out
 set scan_chains {core_clk {160 178} ring_clk {179 179}}
 set scan_max_length 300
 set scan_first_stage {*.meta*}          ;# first flop of ufd_sync and ufd_reset_sync
+set scan_order_by_gate 1                  ;# the strip's link stages interleave, so location alone mixes their trees
 
 # FLOORPLAN
 set partition_master ufd_engine
