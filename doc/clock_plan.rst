@@ -57,50 +57,15 @@ the clock port.
 Top
 ---
 
-The top removes the strip's placement fence and builds its own tree for the strip's flops and clock gates, with the
-partitions' clock pins taken off the net. A buffer at the clock pin then splits the clock into that tree and a
-second tree, built by the tree builder from a root of its own, to the eight partition clock pins. Buffers are
-chained below the split on whichever side is early until the top's register mean equals the partition pins' mean
-arrival plus the partition latency, within 5 ps. The latency is read from the partition's own build
-(``abstract/ufd_engine_arrivals_ss.rpt``), so a new partition moves the top's balance with it.
+The top's clock pin drives one buffer, which feeds two trees of the top's own through a root buffer each
+(``flow/warta_ufd/clock_partitions.tcl``). Both halve their sinks along the strip with a node buffer in the strip
+under each half's centre and a repeater on every wire over 80 um. One tree ends in a leaf buffer beside each
+partition clock pin, and the pins that arrive early get buffers in front of their leaf until all eight arrive
+within one buffer of the latest. The other ends at the top's 39 clock gates and at 15 taps (7 on core_clk, 8 on ring_clk), each of which drives up to 24
+neighbouring ungated registers, and the tree builder builds the subtrees below the gates and taps. The top's
+registers are then balanced in groups, one group for each gate or tap: a link stage's group to its own partition's
+register arrival (pin plus the partition's latency from ``abstract/ufd_engine_arrivals_ss.rpt``), the others to the
+partitions' mean. The shared root is delayed while every group is early, and each group still early gets buffers in
+front of its gate or tap, so that most of the delay lies on the common trunk.
 
-Measured after the tree and repair on the top of runs/top-route-1.rst, with placement estimates
-(``build/warta_ufd/reports/4_cts_arrivals_repaired.rpt``, SS):
-
-.. list-table::
-   :header-rows: 1
-
-   * - sinks
-     - min (ps)
-     - mean (ps)
-     - max (ps)
-   * - top registers on core_clk (4,864)
-     - 543.1
-     - 606.4
-     - 647.4
-   * - top registers on ring_clk (207)
-     - 641.2
-     - 649.4
-     - 702.9
-   * - top clock gates (39)
-     - 427.5
-     - 514.8
-     - 589.9
-   * - partition clock pins on core_clk (8)
-     - 258.5
-     - 317.2
-     - 374.6
-   * - partition clock pins on ring_clk (8)
-     - 330.5
-     - 498.8
-     - 611.5
-
-The balance loop ended with the top's ``core_clk`` registers at 605.8 ps (SS) and 353.4 ps (FF) against the
-partitions' registers at 556.3 and 403.9, so the boundary sees about 50 ps of skew at each corner, in opposite
-directions. The partitions' clock pins are 116 ps apart among themselves (budget 245 ps to each pin, reached at
-none), so their flops arrive at about 610 ps from the top's clock pin at SS, over the 595 ps flat budget, and the
-top's own registers spread over 104 ps (``make clocks-warta_ufd`` on the tree's database with placement estimates,
-runs/reports/top_clocks_cts.txt). Both are listed as open: the second tree to the partition
-pins is slow (317 ps to the pins on average), and the delay chain that waits for it is made of buffers, which
-scale differently from the wire-heavy second tree between SS and FF. Flat figures from routed parasitics do not
-exist yet, because the top is not routed.
+@TOP_FIGURES@

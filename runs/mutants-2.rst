@@ -128,3 +128,88 @@ Not checked
 - The equivalences are argued and simulated, not proved.
 - The top's two survivors in control logic (``ufd_loader.sv:203``, an OR stuck at 1, and ``ufd_union.sv:253``) were
   not analysed.
+
+Top survivors in control logic
+------------------------------
+
+The top's draw left two survivors in control logic, both in engine 1. Neither changes a map, a round count, an
+expansion count or a flag. Both change only cycle counts. Of these, doc/interface.rst bounds only the workload's mean
+and the pacing within a map, and neither survivor comes near either bound, so the bench and the cases stay as they
+are for these two as well. The runs used commit b012456, whose RTL, bench and cases are those of a04d1db.
+
+Each mutation was applied by hand to ``u_engine1`` in a copy of the RTL, and the original and the mutated top ran
+side by side in the twelve bench runs. The bench drives and checks the original. The mutated top shares
+``edge_ready`` and the ring and scan inputs. It takes the bench's syndrome offer while it has taken as many beats as
+the original, and otherwise the beats that the original has already taken, in order, so that a late ``syn_ready``
+neither loses nor repeats a beat. We compared every output in every core cycle, the map beats in transfer order, the
+ring responses, and the window, round, expansion and growth-cycle events of every engine. Two unmutated tops in the
+same wrapper showed no difference in any run. The state counts below were taken in the original engine 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor (top draw)
+     - change
+     - runs with a difference at the ports
+     - state the mutant needs, as reached by the workload run
+   * - 92, ``ufd_loader.sv:203``
+     - bits 32 to 35 always count as set in the one-defect test
+     - 11 of 12, ``syn_ready`` and map timing, ``GROWTH_CYCLES``
+     - one defect left, outside bits 32 to 35, 41 times
+   * - 100, ``ufd_union.sv:253``
+     - the root of ``x`` wins every union of equal sizes
+     - 10 of 12, map timing, ``GROWTH_CYCLES``
+     - equal sizes with the larger handle as ``x``, 17 of 63 equal-size unions
+
+In survivor 92, the pairwise tree of the one-defect test sees bits 32 to 35 (detectors 32 to 35 of the lower round)
+as set. With one defect left anywhere else the test reports two, and ``syn_ready`` rises a cycle late. The register
+is empty in the next cycle, when the test reports none, so the extra wait is one cycle per beat. The scan takes
+defects in bit order, and the last defect of a beat lies in bits 32 to 35 only when no higher bit is set. All 41
+beats with defects that engine 1 took in the workload run ended elsewhere. The maps, ROUNDS and EXPANSIONS match in
+all twelve runs, and the workload mean goes from 415.3 to 415.9 cycles. This is the test of survivor 110 above, with
+the same outcome.
+
+In survivor 100, the tie decides only which of the two handles becomes the root. The merged cluster has the same
+size, parity and boundary flag, and so does the root status of every vertex, so growth, lists, maps, ROUNDS and
+EXPANSIONS are unchanged. The parent chains differ, and with them the find walks, cache hits and compression
+writes. Engine 1's growth cycles changed in 9 of the 12 runs, in both directions (27 fewer in the out-of-order run,
+16 more in the formats run), and the workload mean went from 415.3 to 415.7 cycles.
+
+The plan gives the tie rule, but the rule can only be seen in cycle counts. The reference model predicts maps and
+ROUNDS, not GROWTH_CYCLES, and GROWTH_CYCLES also depends on when a window starts. With both tops unmutated and
+every syndrome beat taken by the second one at least a cycle after the first, the growth cycles summed over the
+eight engines changed in all eleven runs that have growth phases, by up to 17 cycles (dense run), while every map
+matched. A check against counts recorded from the RTL would therefore fail on harmless changes of timing in the RTL
+or the bench, and it would not be a check of the specification. We added no test for either survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison run
+     - maps
+     - engine 1 GROWTH_CYCLES changed
+     - workload mean
+   * - no mutation
+     - all match
+     - 0 of 12
+     - 415.3
+   * - no mutation, beats a cycle late
+     - all match
+     - 9 of 12
+     - 415.2
+   * - survivor 92
+     - all match
+     - 9 of 12
+     - 415.9
+   * - survivor 100
+     - all match
+     - 9 of 12
+     - 415.7
+
+Since the bench did not change, the top's counts stay at 27 of 30 over all modules and 18 of 20 in control logic,
+and the engine's at 28 of 30 and 16 of 20.
+
+Not checked:
+
+- The comparisons cover the bench's stimulus only.
+- Why the growth cycles depend on the start of a window was not traced.

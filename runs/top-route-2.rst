@@ -29,24 +29,56 @@ unshared depth down to about 150 ps.
      - this run
    * - top registers on core_clk, min / mean / max (ps)
      - 543.1 / 606.4 / 647.4
-     - 477.8 / 496.0 / 510.6
+     - 477.7 / 495.9 / 510.8
    * - top registers on ring_clk, min / mean / max (ps)
      - 641.2 / 649.4 / 702.9
-     - 457.6 / 466.4 / 482.1
+     - 457.6 / 466.4 / 480.7
    * - hold endpoints before repair
      - 3,049 left after the buffer limit
-     - 3,315
-   * - hold buffers
+     - 674
+   * - hold cells
      - 6,545 BUFx2
-     - 3,203
+     - 684
    * - worst setup / hold after repair (ps)
      - -77.7 / -66.9
-     - +19.8 / +9.2
+     - +19.8 / +9.4
 
-The hold misses before repair are now the scan shift paths and the paths from the top's input ports, both short,
-and none runs from a link stage into a partition. The top leaves the HB delay cells free for their repair. Placement
-repair then also took HB3xp67 as its buffer for the port buffers and slew repair (571 cells), which the own
-floorplan check had to learn to walk through.
+The top leaves the HB delay cells free for hold repair. Placement repair then also took HB3xp67 as its buffer for
+the port buffers and slew repair (571 cells), which the own floorplan check had to learn to walk through.
+
+Scan order
+----------
+
+After global routing this build held 4,007 hold cells, 10.3% of the top's cell area against 8%
+(``make targets-warta_ufd`` on ``5_groute.odb``). Following each hold cell to its load showed 2,800 of them in
+front of SI pins. The chains were cut by height, so neighbours belonged to different link stages, whose clock
+paths part at the top of the tree. The chains now keep the flops of one clock gate together (``scan_order_by_gate``
+in the top's settings), so neighbours share the tree down to their gate's own subtree.
+
+.. list-table:: After the tree and repair, placement estimates
+   :header-rows: 1
+
+   * - quantity
+     - chains by height
+     - chains by clock gate
+   * - hold endpoints before repair
+     - 3,315
+     - 674
+   * - hold cells
+     - 3,203
+     - 684
+   * - worst setup / hold after repair (ps)
+     - +19.8 / +9.2
+     - +19.8 / +9.4
+
+A review of this build took the 684 hold cells out of the tree's database in memory and timed it again at FF
+(placement estimates, one corner a session). Of the 663 endpoints under the 10 ps margin, 284 were paths from the
+south row's ``edge_data`` pins into their link stages, 172 came from the top's input ports, 144 ran between groups
+of the top (135 of them from a link stage's skid register to its output register, whose two clock gates hang on
+opposite halves of the tree), 61 were scan shift paths and 2 went into partition scan inputs. The first group is
+the price of the split at the clock pin: about 300 ps of clock path on each side of a boundary is not shared, and
+the 5% derate on it costs about 30 ps at FF. doc/design_review.rst lists these cases (T1 to T8) with the fixes
+that are still open.
 
 Floorplan
 ---------

@@ -2,6 +2,9 @@
 set hold_margin 10                        ;# flat timing reads a block's hold a few ps worse than alone
 set hold_buffer_limit 8
 
+# DETAILED ROUTE
+set route_iterations 64
+
 # GLOBAL ROUTE
 set route_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.20}
 

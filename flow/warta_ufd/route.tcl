@@ -2,6 +2,11 @@
 set hold_margin 10                        ;# flat timing reads a block's hold a few ps worse than alone
 set hold_buffer_limit 25                   ;# per cent of instances; the link stages face the partitions across short wires
 
+# DETAILED ROUTE
+# About 100 markers on M5 and V4 stayed from the 8th pass on, and the stubborn-tiles passes that followed grew past
+# 44 GB, so the router stops after its tenth pass and leaves what remains to the reports.
+set route_iterations 10
+
 # GLOBAL ROUTE
 set route_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.20}
 
