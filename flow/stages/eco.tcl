@@ -28,4 +28,13 @@ report_tns >> $file
 # minutes (runs/engine-route-2.rst). The routed database passes through, and the report gives what is left.
 
 report_checks -path_delay max -group_path_count 3 -digits 1 >> $file
+
+# NAMES
+# Verilog allows no net and instance of one name, and the top's tree stage gave each tap's net its buffer's name.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename net_[$net getName]
+  }
+}
 write_db $build/5_eco.odb
