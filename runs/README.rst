@@ -161,3 +161,13 @@ stood that hour; their records say which RTL they read.
      - not removed after 22 extra passes
      - -
      - 3,928
+   * - top-route-2
+     - ce52ab8
+     - warta_ufd
+     - GDS, whole sign-off run
+     - +18.1 (routed, extracted)
+     - 0
+     - -72.3 (FF, routed, extracted)
+     - none
+     - 98
+     - 3,697

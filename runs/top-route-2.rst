@@ -107,3 +107,60 @@ hold buffers were not the cause. Two floorplan faults were:
    * - global route overflow
      - not removed after 22 extra passes
      - none
+
+Routing
+-------
+
+Global routing of this build ended without overflow, and its repair left +1.3 ps of setup and +5.9 ps of hold
+(placement and global-route estimates, both corners in one session). Detailed routing stopped after ten passes
+with 98 markers. 96 of them lie at y = 38 um, the south row's south edge, where every link pin stands: the top's M5
+supply straps run in the strip right up to the partitions, and 181 of the 2,120 partition pins on M5 lie within
+0.1 um of such a strap end, so the router cannot reach them cleanly. The fix is a halo on the partitions' macro
+grid that stops the top's M5 straps short of the pin edge, which needs the build again from the power grid.
+
+.. list-table:: Routed top, extracted (``reports/5_eco.rpt``, ``reports/5_route_drc.rpt``)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - global route overflow
+     - none
+   * - detailed route markers after ten passes
+     - 98 (41 metal spacing, 18 cut spacing, 14 end of line, 13 shorts, 12 end-of-line keep-out)
+   * - worst setup, both corners in one session
+     - +18.1 ps
+   * - worst hold, both corners in one session
+     - -72.3 ps, from ``g_link[6].u_syn_link.out_data[0]`` into ``u_engine6``
+
+The hold miss comes from the clock tree's routing, not from the balance. The wires from the column nodes in the
+strip to the north row's leaf buffers were routed on M2 to M5 around the south row, through the channels between
+the columns, instead of across it on M7, so at FF the north partitions' clock pins arrive at 264 to 349 ps against
+174 to 207 ps for the south row's (extracted, one corner a session). The balance had aimed the north row's link
+stages at the placement estimate, about 100 ps earlier. The next pass must route these nets first on M7 over the
+south row, or balance again on the global routes.
+
+Sign-off and own checks
+-----------------------
+
+The whole sign-off run of this build (``signoff run signoff/warta_ufd.toml --record``, runs/reports/top_signoff.txt)
+ends ``SIGNOFF FAIL warta_ufd (not signed off): 19 passed``. It passes lock, design, size, bench, coverage, mutants,
+equiv, rtl, structure, crossings, placement, macros, corners, parasitics, power (495.9 mW for the top with its
+eight engines, an estimate on typical SRAM views), sdc, constrained, exceptions and goals. It fails on:
+
+- slack: hold -72.3 ps at FF (68 endpoints) and -36.6 ps at TT, all into the north partitions; setup passes.
+- electrical and clocks: 591 pins over the slew limit at SS and 18 clock pins over 60 ps at TT, around the
+  detoured clock wires and the long repair wires.
+- grid and ir: 838 supply pins of the top's own clock cells are on no net. The balance marked the cells
+  dont_touch, and a cell so marked takes no new connection, so the stage's global_connect left them. The flow now
+  joins them before marking them. Without their supply the IR check cannot count their current.
+- routing, drc and lvs: the 98 routing markers, 13 of them shorts to VDD on M5, and 68 DRC markers (M5.AUX.3,
+  M5.S.2, V4.S.1-2-3), all at the south row's pin edge.
+- levels: the engine's own run fails.
+- gatesim: every run stops at 1 ns on the find unit's window assertion in ``u_engine1``. At the top the engine's
+  reset comes from top flops that start at random values in gate-level simulation, so the engine's reset can be
+  low at the first edge while its state is arbitrary, which the assertion does not allow for.
+
+Flat timing (``make flat-timing``, both levels' final netlists and parasitics, runs/reports/top_flat_timing.txt)
+meets shift mode at both corners and misses the functional mode by -62.7 ps of setup at SS and -66.7 ps of hold at
+FF, both on paths between the link stages and the north partitions. The flat clock report misses the 595 ps
+insertion budget in the north engines (up to 699.8 ps) and the 100 ps boundary skew (259.7 ps).

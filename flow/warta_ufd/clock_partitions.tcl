@@ -362,7 +362,9 @@ foreach clock {core_clk ring_clk} {
   }
 }
 
-# Repair after the tree must neither resize nor clone these cells.
+# Repair after the tree must neither resize nor clone these cells. A cell marked so takes no new connection, so its
+# supply pins are joined first.
+global_connect
 foreach cell $clock_cells {
   $cell setDoNotTouch 1
   [[$cell findITerm Y] getNet] setDoNotTouch 1
