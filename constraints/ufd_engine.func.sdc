@@ -28,7 +28,9 @@ set core [at_mean_arrival core_clk]
 set core_inputs [get_ports {core_rst_n syn_valid syn_last syn_data[*] edge_ready scan_en}]
 set core_outputs [get_ports {syn_ready edge_valid edge_last edge_data[*] busy}]
 set_input_delay {*}$core -max 300 $core_inputs
-set_input_delay {*}$core -min 20 $core_inputs
+# Every input takes minimum delay 0, as sign-off's shift mode requires, so that the flow's hold repair in this mode
+# also covers the shift mode, where the same inputs reach the scan muxes.
+set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 300 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
@@ -37,7 +39,7 @@ set ring [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$ring -max 6000 $ring_inputs
-set_input_delay {*}$ring -min 20 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 6000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
@@ -48,7 +50,6 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in scan_in[$chain]
   lappend core_scan_out scan_out[$chain]
 }
-# Scan inputs take the shift mode's minimum delay of 0, so that the flow's hold repair in this mode covers both.
 set_input_delay {*}$core -max 300 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 300 [get_ports $core_scan_out]

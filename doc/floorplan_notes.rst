@@ -134,15 +134,17 @@ Both budgets leave the engine more than 700 ps for the path from its pin to its 
 register to its pin, which it registers once at the port.
 
 For hold we count from the engine's mean register arrival, which the top's tree matches within about 10 ps. The
-earliest input is the top flop's clock to QN at FF (32 ps) plus one repeater (21 ps) less 10 ps, so 43 ps; we
-take 20 ps as the -min input delay. On outputs the top flop needs 3 ps of hold and up to 10 ps of skew, less at
-least 21 ps of repeater, which asks nothing of the engine; we take 0 ps as the -min output delay. Scan inputs take
-0 ps in both modes, because the flow repairs hold in the functional mode only and shift mode gives them 0 ps.
+earliest input is the top flop's clock to QN at FF (32 ps) plus one repeater (21 ps) less 10 ps, so 43 ps. Every
+engine input nevertheless takes 0 ps as its -min input delay: sign-off's shift mode holds every input's minimum
+delay at 0 ps or less, the same inputs reach the scan muxes in that mode, and the flow repairs hold in the
+functional mode only. With 20 ps in the functional SDC, the engine of runs/engine-route-3.rst failed shift-mode hold
+by 9.8 ps on 65 input paths. On outputs the top flop needs 3 ps of hold and up to 10 ps of skew, less at least
+21 ps of repeater, which asks nothing of the engine; we take 0 ps as the -min output delay.
 
 The engine's core_rst_n is a synchronous input from a top flop and carries the link budget. Ring ports, ring_rst_n
 and scan chain 19 are on ring_clk (10 ns). A ring word passes from one engine's output register over a direct wire
 to the next engine's input register, so we split the period as 4 ns inside each engine and 2 ns for the wire: the
-engine's ring input and output delays are 6,000 ps, with -min 20 and 0 ps as for the links. The top keeps its
+engine's ring input and output delays are 6,000 ps, with -min 0 ps as for the links. The top keeps its
 locked 4,000 ps at its own ring pins.
 
 Loads are 4 fF on every engine output, a repeater's pin and about 20 um of wire. Inputs are driven by BUFx4, like

@@ -2,9 +2,11 @@
 module ufd_crossbar
   import ufd_pkg::*;
 #(
-  parameter int PORTS = 6                               // requesters, highest priority first
+  parameter int PORTS = 6,                              // requesters, highest priority first
+  parameter int LEAD = 4
 ) (
   input  logic                                clk,
+  input  logic                                lead,         // port LEAD ahead of every other port
 
   // BULK ACCESS
   input  logic                                bulk_select,
@@ -46,9 +48,12 @@ module ufd_crossbar
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       req_bank[p] = req_handle[p][HANDLE_W-1 -: 3];
+    end
+    for (int p = 0; p < PORTS; p++) begin
       req_grant[p] = req_valid[p] & !bulk_select;
-      for (int q = 0; q < p; q++) begin
-        if (req_valid[q] && req_bank[q] == req_bank[p]) begin
+      for (int q = 0; q < PORTS; q++) begin
+        if (q != p && req_valid[q] && req_bank[q] == req_bank[p]
+            && (lead ? (q == LEAD || (q < p && p != LEAD)) : q < p)) begin
           req_grant[p] = 1'b0;
         end
       end

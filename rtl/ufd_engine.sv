@@ -197,6 +197,7 @@ module ufd_engine
   logic [BANKS-1:0][RECORD_W-1:0] bulk_wr_data;
   logic [BANKS-1:0][RECORD_W-1:0] bulk_wr_mask;
   logic [REQUESTERS-1:0] req_valid;
+  logic find_lead;
   logic [REQUESTERS-1:0][HANDLE_W-1:0] req_handle;
   logic [REQUESTERS-1:0] req_grant;
   logic [REQUESTERS-1:0][RECORD_W-1:0] req_raw_data;
@@ -219,8 +220,9 @@ module ufd_engine
   assign bulk_wr_data = bulk_streamer ? streamer_wr_data : loader_wr_data;
   assign bulk_wr_mask = bulk_streamer ? streamer_wr_mask : loader_wr_mask;
 
-  ufd_crossbar #(.PORTS(REQUESTERS)) u_crossbar (
+  ufd_crossbar #(.PORTS(REQUESTERS), .LEAD(4)) u_crossbar (
     .clk            (core_clk),
+    .lead           (grow_phase & find_lead),
     .bulk_select    (bulk_select),
     .bulk_rd_en     (bulk_rd_en),
     .bulk_rd_addr   (bulk_rd_addr),
@@ -276,8 +278,8 @@ module ufd_engine
   logic [2:0] room;
   logic vertex_valid;
   logic [HANDLE_W-1:0] vertex_handle;
-  logic found_valid;
-  logic found_active;
+  logic [1:0] found_count;
+  logic [2:0] found_active;
   logic find_rd_valid;
   logic [HANDLE_W-1:0] find_rd_handle;
   logic [HANDLE_W-1:0] cache_key;
@@ -319,7 +321,7 @@ module ufd_engine
     .window_empty       (window_empty),
     .vertex_valid       (vertex_valid),
     .vertex_handle      (vertex_handle),
-    .found_valid        (found_valid),
+    .found_count        (found_count),
     .found_active       (found_active),
     .find_rd_valid      (find_rd_valid),
     .find_rd_handle     (find_rd_handle),
@@ -373,8 +375,9 @@ module ufd_engine
     .push_handle        (push_handle),
     .vertex_valid       (vertex_valid),
     .vertex_handle      (vertex_handle),
-    .found_valid        (found_valid),
+    .found_count        (found_count),
     .found_active       (found_active),
+    .find_lead          (find_lead),
     .cache_key          (cache_key),
     .cache_hit          (cache_hit),
     .cache_root         (cache_root),

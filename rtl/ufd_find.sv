@@ -44,8 +44,8 @@ module ufd_find
   // ROOT FIND
   input  logic                                vertex_valid,
   input  logic [HANDLE_W-1:0]                 vertex_handle,
-  output logic                                found_valid,
-  output logic                                found_active,
+  output logic [1:0]                          found_count,     // finds completed in order, 0 to 3
+  output logic [2:0]                          found_active,
   output logic                                find_rd_valid,
   output logic [HANDLE_W-1:0]                 find_rd_handle,
   input  logic                                find_rd_grant,
@@ -159,8 +159,7 @@ module ufd_find
   // ---------------------------------------------------------------------------------------------------------------
   // OFFERED ENTRIES
   // Each cycle up to six free entries are offered to new writes, numbered 0 to 5, and the room checks count them.
-  // They are chosen in the cycle before from the entries that are free and not offered then, so an entry offered
-  // in this cycle cannot be taken before it is offered again, and the choice is made from registers alone.
+  // The offer is registered, and the next one is chosen below from signals that do not wait for the go of S2.
   localparam int SLOTS = 6;
 
   logic [SLOTS-1:0][DEPTH-1:0] offered;
@@ -176,21 +175,6 @@ module ufd_find
     for (int s = 0; s < SLOTS; s++) begin
       offered_any = offered_any | offered[s];
     end
-    choosable = ~entry_valid & ~offered_any;
-    choosable_count = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      choosable_rank[e] = '0;
-      for (int k = 0; k < e; k++) begin
-        choosable_rank[e] = choosable_rank[e] + 5'(choosable[k]);
-      end
-      choosable_count = choosable_count + 5'(choosable[e]);
-    end
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        offered_next[s][e] = choosable[e] & (choosable_rank[e] == 5'(s));
-      end
-    end
-    offered_count_next = (choosable_count > 5'(SLOTS)) ? 3'(SLOTS) : 3'(choosable_count);
   end
 
   always_ff @(posedge clk) begin
@@ -295,6 +279,54 @@ module ufd_find
         allocate_candidate[e][c] = candidate_new[c] & offered[candidate_index[c]][e];
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // NEXT OFFER
+  // An entry is chosen when it is free and not offered, when it is offered at a slot numbered past every writer of
+  // this cycle, or when it drains in this cycle and no write of the cycle could merge into it. The last two are free
+  // in the next cycle whatever the go signals decide, so the choice still waits only for the wants and the compares.
+  logic [2:0] slots_wanted;
+  logic [DEPTH-1:0] offered_unwanted;
+  logic [DEPTH-1:0] may_merge;
+  logic [DEPTH-1:0] drain_free;
+
+  always_comb begin
+    slots_wanted = g_total + 3'(candidate_want[0]) + 3'(candidate_want[1]);
+    offered_unwanted = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (3'(s) >= slots_wanted) begin
+        offered_unwanted = offered_unwanted | offered[s];
+      end
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      may_merge[e] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        may_merge[e] = may_merge[e] | (g_fwd_valid[j] & g_hit_vector[j][e]);
+      end
+      for (int c = 0; c < 2; c++) begin
+        may_merge[e] = may_merge[e] | (candidate_want[c] & candidate_hit_vector[c][e]);
+      end
+    end
+    drain_free = draining & ~may_merge;
+  end
+
+  always_comb begin
+    choosable = (~entry_valid & ~offered_any) | offered_unwanted | drain_free;
+    choosable_count = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      choosable_rank[e] = '0;
+      for (int k = 0; k < e; k++) begin
+        choosable_rank[e] = choosable_rank[e] + 5'(choosable[k]);
+      end
+      choosable_count = choosable_count + 5'(choosable[e]);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        offered_next[s][e] = choosable[e] & (choosable_rank[e] == 5'(s));
+      end
+    end
+    offered_count_next = (choosable_count > 5'(SLOTS)) ? 3'(SLOTS) : 3'(choosable_count);
   end
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -549,13 +581,20 @@ module ufd_find
 
   logic walking;
   logic walk_pending;
+  logic walk_block;
   logic [HANDLE_W-1:0] walk_node;
   logic [HANDLE_W-1:0] walk_vertex;
   logic [HANDLE_W-1:0] walk_parent;
 
   logic f2_root;
   logic f2_active;
+  logic f2_normal;
   logic normal_done;
+  logic follow_take;
+  logic follow_miss;
+  logic [1:0] follow_count;
+  logic [1:0] follow_by_walk;
+  logic [1:0] follow_active;
   logic walk_done;
   logic walk_start;
   logic walk_step;
@@ -569,14 +608,42 @@ module ufd_find
   assign cache_key = f2_parent;
 
   // F2 outcome
-  assign normal_done = f2_valid & !f2_walk & (f2_root | cache_hit);
-  assign walk_start = f2_valid & !f2_walk & !f2_root & !cache_hit;
+  assign f2_normal = f2_valid & !f2_walk;
+  assign normal_done = f2_normal & (f2_root | cache_hit);
+  assign walk_start = f2_normal & !walking & !f2_root & !cache_hit;
   assign walk_done = f2_valid & f2_walk & f2_root;
   assign walk_step = f2_valid & f2_walk & !f2_root;
   assign step_now = walk_start | walk_step;
 
-  assign found_valid = normal_done | walk_done;
-  assign found_active = f2_walk ? f2_active : (f2_root ? f2_active : cache_active);
+  // Followers
+  // Up to two younger finds that reach F2 during a walk wait for it: a root or a cache hit with its own status,
+  // and a vertex whose parent is the one the walk started from with the status the walk finds. Any other find
+  // is squashed with those behind it and issued again after the walk.
+  assign follow_take = f2_normal & walking & (f2_root | cache_hit | (f2_parent == walk_parent))
+                     & (follow_count != 2'd2);
+  assign follow_miss = f2_normal & walking & !follow_take;
+
+  always_ff @(posedge clk) begin
+    if (rst || !grow_phase || walk_done) begin
+      follow_count <= '0;
+    end else if (follow_take) begin
+      follow_count <= follow_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (follow_take) begin
+      follow_by_walk[follow_count[0]] <= !(f2_root | cache_hit);
+      follow_active[follow_count[0]] <= f2_root ? f2_active : cache_active;
+    end
+  end
+
+  // The walk's vertex and its followers complete together.
+  assign found_count = walk_done ? 2'd1 + follow_count : 2'(normal_done & !walking);
+  assign found_active[0] = (f2_walk | f2_root) ? f2_active : cache_active;
+  for (genvar k = 0; k < 2; k++) begin : g_follow_found
+    assign found_active[k+1] = follow_by_walk[k] ? f2_active : follow_active[k];
+  end
 
   // Cache fill at the end of a walk
   assign cache_fill = walk_done;
@@ -603,8 +670,9 @@ module ufd_find
   assign compress_valid = grow_phase & compress_want & compress_room;
 
   // F0 issue
-  // A walk step reads from a register, one cycle after F2, to keep F2's decisions off the read address.
-  assign normal_issue = grow_phase & !walking & !walk_pending & (fifo_issue != fifo_write);
+  // A walk step reads from a register, one cycle after F2, to keep F2's decisions off the read address. Younger
+  // finds keep issuing around the step's read.
+  assign normal_issue = grow_phase & !walk_pending & !walk_block & (fifo_issue != fifo_write);
   assign find_rd_handle = walk_pending ? walk_node : fifo_handle[fifo_issue[2:0]];
   assign find_rd_valid = walk_pending | normal_issue;
 
@@ -623,17 +691,15 @@ module ufd_find
       f2_valid <= 1'b0;
       walking <= 1'b0;
       walk_pending <= 1'b0;
+      walk_block <= 1'b0;
     end else begin
       if (vertex_valid) begin
         fifo_write <= fifo_write + 4'd1;
       end
-      if (found_valid) begin
-        fifo_done <= fifo_done + 4'd1;
-      end
+      fifo_done <= fifo_done + 4'(found_count);
 
-      // Younger finds are squashed when a walk starts and issued again after it.
-      if (walk_start) begin
-        fifo_issue <= fifo_done + 4'd1;
+      if (follow_miss) begin
+        fifo_issue <= fifo_done + 4'd1 + 4'(follow_count);
       end else if (normal_issue && find_rd_grant) begin
         fifo_issue <= fifo_issue + 4'd1;
       end
@@ -644,14 +710,20 @@ module ufd_find
         walking <= 1'b0;
       end
 
+      if (follow_miss) begin
+        walk_block <= 1'b1;
+      end else if (walk_done) begin
+        walk_block <= 1'b0;
+      end
+
       if (step_now) begin
         walk_pending <= 1'b1;
       end else if (find_rd_grant) begin
         walk_pending <= 1'b0;
       end
 
-      f1_valid <= find_rd_valid & find_rd_grant & !walk_start;
-      f2_valid <= f1_valid & !walk_start;
+      f1_valid <= find_rd_valid & find_rd_grant & (walk_pending | !follow_miss);
+      f2_valid <= f1_valid & (f1_walk | !follow_miss);
     end
   end
 

@@ -27,8 +27,9 @@ module ufd_growth
   // ROOT FIND
   output logic                             vertex_valid,
   output logic [HANDLE_W-1:0]              vertex_handle,
-  input  logic                             found_valid,
-  input  logic                             found_active,
+  input  logic [1:0]                       found_count,
+  input  logic [2:0]                       found_active,
+  output logic                             find_lead,
   input  logic [HANDLE_W-1:0]              cache_key,
   output logic                             cache_hit,
   output logic [HANDLE_W-1:0]              cache_root,
@@ -258,8 +259,10 @@ module ufd_growth
   end
 
   always_ff @(posedge clk) begin
-    if (found_valid) begin
-      queue_active[queue_found[2:0]] <= found_active;
+    for (int k = 0; k < 3; k++) begin
+      if (2'(k) < found_count) begin
+        queue_active[queue_found[2:0] + 3'(k)] <= found_active[k];
+      end
     end
   end
 
@@ -300,8 +303,10 @@ module ufd_growth
       if (allocate) begin
         queue_tail <= queue_tail + 4'd1;
       end
-      if (merging ? allocate : found_valid) begin
-        queue_found <= queue_found + 4'd1;
+      if (merging) begin
+        queue_found <= queue_found + 4'(allocate);
+      end else begin
+        queue_found <= queue_found + 4'(found_count);
       end
       if (s2_go) begin
         queue_head <= queue_head + 4'd1;
@@ -336,6 +341,15 @@ module ufd_growth
   end
 
   assign s1_vertex = queue[s1_index];
+
+  // The root find's reads come first while fewer than four found vertices wait for S0.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      find_lead <= 1'b0;
+    end else begin
+      find_lead <= (queue_found - queue_issue) < 4'd4;
+    end
+  end
 
   // ---------------------------------------------------------------------------------------------------------------
   // NEXT-LIST FLAGS
