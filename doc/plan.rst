@@ -460,8 +460,11 @@ Clocking
 
 ``core_clk`` enters at the centre of the south edge and ``ring_clk`` on the west. Insertion delay is budgeted 245 ps
 from the clock pin to each partition's clock pin and 350 ps inside a partition (595 ps flat). We plan 300 ps inside
-and 220 ps at the top, leaving 75 ps in hand. Skew must stay within 80 ps inside a partition and 100 ps between
-communicating flops and SRAM pins across a boundary.
+and 220 ps at the top, leaving 75 ps in hand. These pin budgets are ``core_clk``'s. ``ring_clk`` reaches only 187
+registers in a partition, so its tree there keeps 150 ps of the 350 ps, and its partition pins take up to 445 ps
+at the top, where the ring's balance delays every pin to the one behind the longest channel trunk; its flat insertion
+stays within the same 595 ps (``make clocks-flat`` measures it). Skew must stay within 80 ps inside a partition and
+100 ps between communicating flops and SRAM pins across a boundary.
 
 Inside a partition the SRAM clock pins hang on the register tree, not on a separate macro tree, and lead the
 register mean by 0 to 60 ps. Each SRAM's lead is set from the setup slack on both of its sides (address and write

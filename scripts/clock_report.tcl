@@ -5,8 +5,11 @@ set failed 0
 
 # BUDGETS
 # In ps. The top's own flops are balanced to the partitions' flops, so they share the flat insertion budget.
-set partition_insertion 350
-set top_insertion 245                     ;# clock port to each partition clock pin
+# Per clock. The ring's tree inside a partition is short (187 registers), so the ring keeps 150 ps of the
+# specification's 350 ps inside and takes the rest of the flat 595 ps at the top, where its pins are balanced to the
+# latest channel trunk.
+set partition_insertion {core_clk 350 ring_clk 150}
+set top_insertion {core_clk 245 ring_clk 445}  ;# clock port to each partition clock pin
 set flat_insertion 595
 set skew_limit 80                         ;# registers of one level
 set crossing_skew_limit 100
@@ -168,8 +171,9 @@ measure sinks {
 # LEVEL
 if {$scope ne "flat"} {
   set is_top [info exists partition_master]
-  set budget [expr {$is_top ? $flat_insertion : $partition_insertion}]
   foreach clock $clock_names {
+    if {!$is_top && ![dict exists $partition_insertion $clock]} { error "no insertion budget for $clock" }
+    set budget [expr {$is_top ? $flat_insertion : [dict get $partition_insertion $clock]}]
     measure insertion_$clock {
       set registers [arrivals register $clock]
       set srams [arrivals sram $clock]
@@ -209,8 +213,10 @@ if {$scope ne "flat"} {
       measure partition_pins_$clock {
         set pins [arrivals partition $clock]
         if {![llength $pins]} { error "no partition clock pin on $clock" }
-        verdict [expr {[tcl::mathfunc::max {*}$pins] <= $top_insertion}] partition_pins_$clock \
-          [ps [tcl::mathfunc::max {*}$pins]] $top_insertion "partition clock pins [spread $pins]"
+        if {![dict exists $top_insertion $clock]} { error "no partition pin budget for $clock" }
+        set pin_budget [dict get $top_insertion $clock]
+        verdict [expr {[tcl::mathfunc::max {*}$pins] <= $pin_budget}] partition_pins_$clock \
+          [ps [tcl::mathfunc::max {*}$pins]] $pin_budget "partition clock pins [spread $pins]"
       }
     }
   }
@@ -218,6 +224,17 @@ if {$scope ne "flat"} {
 }
 
 # FLAT
+measure insertion_engines_ring {
+  set all {}
+  foreach name $partitions {
+    set values [arrivals register ring_clk $name/*]
+    if {![llength $values]} { error "no ring_clk register in $name" }
+    set all [concat $all $values]
+  }
+  verdict [expr {[tcl::mathfunc::max {*}$all] <= $flat_insertion}] insertion_engines_ring \
+    [ps [tcl::mathfunc::max {*}$all]] $flat_insertion "ring_clk flops [spread $all]"
+}
+
 measure insertion_engines {
   set all {}
   set means {}

@@ -293,10 +293,98 @@ for {set batch 1} {$batch <= 40} {incr batch} {
     $kept [dict size $picks] $worst]
 }
 
+set setup_swaps [llength $swaps]
+
+# HOLD SWAPS
+# Hold repair on global routes resizes and inserts against estimated wires, and can leave a few ps on the routed
+# database. Each batch takes one cell from every path under the hold target, the data stage with the most setup slack,
+# and gives it the next slower flavour. A swap that takes the cell's setup slack below the setup target, or its hold
+# slack below what it was, is undone and the cell is left alone.
+proc slower_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $name -> base flavour]} {
+    return ""
+  }
+  set candidate [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {SL L L R} $flavour]]
+  if {$candidate ne "NULL" && [llength [get_lib_cells -quiet */[$candidate getName]]]
+      && [abstract_of $candidate] eq [abstract_of $master]} {
+    return $candidate
+  }
+  return ""
+}
+
+set hold_target 1.0  ;# ps, against rounding between this session and sign-off
+set hold_undone 0
+for {set batch 1} {$batch <= 20} {incr batch} {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target \
+    -sort_by_slack]
+  if {![llength $ends]} break
+  set paths {}
+  foreach end $ends {
+    lappend paths [path_stages $end]
+  }
+
+  set picks {}
+  foreach stages $paths {
+    set best {}
+    foreach stage $stages {
+      lassign $stage delay sta_inst
+      set inst [sta::sta_to_db_inst $sta_inst]
+      set name [$inst getName]
+      if {[dict exists $picks $name] || [dict exists $frozen $name] || ![swappable $inst $sta_inst]} continue
+      set master [slower_master [$inst getMaster]]
+      if {$master eq ""} continue
+      set slacks [instance_slacks $sta_inst]
+      set setup [lindex $slacks 1]
+      if {$setup < $target + 10.0} continue
+      if {![llength $best] || $setup > [lindex $best 0]} {
+        set best [list $setup $name $inst $sta_inst $master $slacks]
+      }
+    }
+    if {[llength $best]} {
+      lassign $best setup name inst sta_inst master slacks
+      dict set picks $name [list $inst $sta_inst [$inst getMaster] $master $slacks]
+      slvt_change [$inst getMaster] $master
+    }
+  }
+  if {![dict size $picks]} break
+
+  dict for {name pick} $picks {
+    lassign $pick inst sta_inst from to
+    $inst swapMaster $to
+  }
+
+  set kept 0
+  dict for {name pick} $picks {
+    lassign $pick inst sta_inst from to slacks
+    lassign $slacks hold_before setup_before
+    lassign [instance_slacks $sta_inst] hold setup
+    if {$setup < $target || $hold < $hold_before - 0.01} {
+      $inst swapMaster $from
+      slvt_change $to $from
+      dict set frozen $name 1
+      incr hold_undone
+      puts [format "eco: %s back to %s, hold %.2f ps, setup %.2f ps" $name [$from getName] $hold $setup]
+    } else {
+      lappend swaps [list $name [$from getName] [$to getName]]
+      incr kept
+    }
+  }
+  set worst [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]
+  puts [format "eco: hold batch %d, %d paths under %.1f ps, %d swaps kept of %d, worst hold %.2f ps" $batch \
+    [llength $paths] $hold_target $kept [dict size $picks] $worst]
+}
+set hold_swaps [expr {[llength $swaps] - $setup_swaps}]
+incr undone $hold_undone
+
 set after [slack_table]
 set left [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
 if {[llength $left]} {
   puts "eco: [llength $left] endpoints still miss setup"
+}
+set left [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+if {[llength $left]} {
+  puts "eco: [llength $left] endpoints still miss hold"
 }
 
 # SUMMARY
@@ -306,7 +394,7 @@ puts $out "Same-footprint swaps on 5_route.odb, func mode with the scan enable f
 puts $out "\nbefore"
 puts $out [slack_header]
 puts $out [join $before \n]
-puts $out "\nafter [llength $swaps] swaps, $undone undone"
+puts $out "\nafter [llength $swaps] swaps ($setup_swaps for setup, $hold_swaps for hold), $undone undone"
 puts $out [slack_header]
 puts $out [join $after \n]
 puts $out [format "\nslvt_area_share %.4f (before %.4f, limit %.2f)" [expr {$slvt_area / $cell_area}] \
