@@ -35,8 +35,10 @@ setup slacks, in two rounds on the placement estimate, and it is kept where the 
 positive. The banks come out with far more slack on the read side (about 300 to 420 ps) than on the write and
 address side (10 to 50 ps), so they would take a negative lead of some tens of ps. A lead below zero puts the SRAM
 pins behind the register mean and makes them the partition's latest sinks, which the top pays for in its flat
-budget, so the lead is held between 0 and 60 ps. The banks end at the lower bound and the list memories at
-9.7 and 32.9 ps. The clock report holds the mean lead to those bounds.
+budget. The builds up to runs/engine-route-3.rst held the lead between 0 and 60 ps. The banks ended at the lower
+bound, and after routing the SRAM pin mean stood 10.3 ps behind the register mean, with the worst setup path of the
+engine into a bank's read address. The lead is now aimed between -15 and 60 ps, which gives that path up to 15 ps,
+and the clock report holds the mean lead to -35 to 60 ps, allowing for the taps' landing error.
 
 The partition's port budgets count from its register mean, so its timing view carries that latency.
 

@@ -137,7 +137,7 @@ balance per corner) against the requirements, doc/plan.rst and doc/clock_plan.rs
      - ``edge_*`` output paths in the top's sign-off run
    * - U6. ``ring_clk`` pins arrive over the 245 ps pin budget of doc/plan.rst, which was stated for every partition pin
      - minor
-     - Open: give the ring clock its own pin budget; its flat insertion stays far inside 595 ps.
+     - The ring clock has its own budgets since 30cd7cb: 150 ps inside a partition (the engine's ring tree reached 121.3 ps) and 445 ps to the partition pins, with the ring's flat insertion checked against 595 ps by ``make clocks-flat``. Open until the routed top's clock reports run.
      - ``make clocks-warta_ufd``
    * - U7. Shift-mode hold between top groups is not reported by the tree stage, though chains are stitched before the groups exist
      - minor

@@ -466,9 +466,12 @@ at the top, where the ring's balance delays every pin to the one behind the long
 stays within the same 595 ps (``make clocks-flat`` measures it). Skew must stay within 80 ps inside a partition and
 100 ps between communicating flops and SRAM pins across a boundary.
 
-Inside a partition the SRAM clock pins hang on the register tree, not on a separate macro tree, and lead the
-register mean by 0 to 60 ps. Each SRAM's lead is set from the setup slack on both of its sides (address and write
-data in, read data out), never below what keeps hold into the SRAM, and stays inside the skew window. The top's own flops are delayed to the partitions' mean internal arrival. Each partition's
+Inside a partition the SRAM clock pins hang on the register tree, not on a separate macro tree. Each SRAM's lead
+on the register mean is set from the setup slack on both of its sides (address and write data in, read data out),
+never below what keeps hold into the SRAM, and aimed between -15 and 60 ps. The banks' address side wants the
+clock later, so they take the lower bound; below it the SRAM pins would become the partition's latest sinks and
+eat into the flat budget. The taps are aimed on the placement estimate and land up to about 20 ps off after
+routing, so the clock report accepts a mean lead of -35 to 60 ps. The top's own flops are delayed to the partitions' mean internal arrival. Each partition's
 constraints carry the latency its own tree achieves, and the top's tree balances to it.
 
 The tree is built as follows (``flow/ufd_engine/clock.tcl``, ``flow/warta_ufd/clock.tcl``):

@@ -13,7 +13,7 @@ set top_insertion {core_clk 245 ring_clk 445}  ;# clock port to each partition c
 set flat_insertion 595
 set skew_limit 80                         ;# registers of one level
 set crossing_skew_limit 100
-set sram_lead_range {0 60}                ;# SRAM pins ahead of the register mean; the flow sets each lead from its slack within it
+set sram_lead_range {-35 60}              ;# SRAM pin mean ahead of the register mean; the flow aims within -15 to 60
 
 proc verdict {ok name value limit {detail ""}} {
   puts [format "%-4s %-26s %-8s %-8s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $value $limit $detail]

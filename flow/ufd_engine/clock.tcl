@@ -11,7 +11,7 @@ set gate_master_large ICGx4_ASAP7_75t_SL
 set macro_clock_pin_names {rclk wclk clk}
 set macro_clock_buffer BUFx4_ASAP7_75t_SL
 set macro_lead_start 20                   ;# SRAM clock pins ahead of the register mean, ps
-set macro_lead_range {0 60}
+set macro_lead_range {-15 60}
 set macro_lead_rounds 2
 
 # CLOCK GATES
@@ -95,8 +95,8 @@ dict for {name pins} $macro_clock_pins {
 # An earlier SRAM clock takes from the setup slack into the SRAM what it gives to the paths out of it, so each
 # SRAM's lead moves by half the difference of the two slacks until both sides have the same margin.
 # A later SRAM clock also takes from the hold slack into the SRAM, so the lead never falls below what keeps it.
-# The banks would take a negative lead, but the SRAM pins then set the partition's insertion delay, so the lead
-# stays at or above zero.
+# The banks would take a negative lead of over 100 ps, but the SRAM pins then set the partition's insertion delay,
+# so the lead stays at or above -15 ps, which keeps them inside the partition's and the flat insertion budgets.
 lassign $macro_lead_range lead_low lead_high
 for {set round 0} {$round <= $macro_lead_rounds} {incr round} {
   hang_taps core_clk $taps [lindex [register_clock_pins core_clk] 0]
