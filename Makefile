@@ -56,6 +56,37 @@ views: gds-ufd_engine abstract-ufd_engine gds-warta_ufd
 	done
 	cp build/ufd_engine/abstract/ufd_engine.lef build/ufd_engine/abstract/ufd_engine_*.lib build/views/ufd_engine/
 	@ls -l build/views/*
+	@$(MAKE) --no-print-directory views-check
+
+# ASSEMBLED GDS
+VIEWS_DEF ?= build/warta_ufd/6_final.def
+VIEWS_GDS ?= build/warta_ufd/6_final.gds
+VIEWS_BLOCK_GDS ?= build/ufd_engine/6_final.gds
+VIEWS_CHECKS ?= build/checks/views
+VIEWS_BAD_MOVED ?= u_engine3
+VIEWS_BAD_FLIPPED ?= u_engine5
+
+.PHONY: views-check views-check-bad
+views-check:
+	@$(PYTHON_EXE) scripts/check_assembly.py --def $(VIEWS_DEF) --gds $(VIEWS_GDS) --blocks $(VIEWS_BLOCK_GDS)
+
+# The top DEF with one partition moved by 10 um and another mirrored must fail on those two instances alone.
+views-check-bad:
+	@mkdir -p $(VIEWS_CHECKS)
+	@awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	  $$1 == "-" && $$2 == "$(VIEWS_BAD_MOVED)" { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 10 * units; break } } \
+	  $$1 == "-" && $$2 == "$(VIEWS_BAD_FLIPPED)" { for (i = 1; i < NF; i++) if ($$i == ")") { $$(i + 1) = "FS"; break } } \
+	  { print }' $(VIEWS_DEF) > $(VIEWS_CHECKS)/bad.def
+	@$(PYTHON_EXE) scripts/check_assembly.py --def $(VIEWS_CHECKS)/bad.def --gds $(VIEWS_GDS) --blocks $(VIEWS_BLOCK_GDS) \
+	  > $(VIEWS_CHECKS)/check.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_assembly)' $(VIEWS_CHECKS)/check.log; \
+	  if [ $$status -eq 0 ]; then echo "views-check-bad: the check passed a moved and a mirrored partition" >&2; exit 1; fi; \
+	  grep -q '^FAIL $(VIEWS_BAD_MOVED): ' $(VIEWS_CHECKS)/check.log \
+	    && grep -q '^FAIL $(VIEWS_BAD_FLIPPED): ' $(VIEWS_CHECKS)/check.log \
+	    && [ "$$(grep -c '^FAIL .* in DEF$$' $(VIEWS_CHECKS)/check.log)" -eq 2 ] \
+	    && grep -q '^check_assembly ' $(VIEWS_CHECKS)/check.log \
+	    || { echo "views-check-bad: expected $(VIEWS_BAD_MOVED) and $(VIEWS_BAD_FLIPPED) alone to fail placement" >&2; exit 1; }; \
+	  echo "views-check-bad: moved $(VIEWS_BAD_MOVED) and mirrored $(VIEWS_BAD_FLIPPED) found as expected"
 
 include model/model.mk
 -include flow/flow.mk
