@@ -257,8 +257,8 @@ runs/top-route-2.rst had 591 pins over the slew limit and a 95.8 fF load against
 Bump array
 ----------
 
-The top is fed from an area array of bumps over the die, not from its whole M9 grid. The array has 6 rows and 14
-columns at a pitch of 43.2 um by 45 um (42 VDD and 42 VSS bumps in a checkerboard), so bumps of one rail stand
+The top is fed from an area array of bumps over the die, not from its whole M9 grid. The array has 6 rows and 15
+columns at a pitch of 43.2 um by 45 um (45 VDD and 45 VSS bumps in a checkerboard), so bumps of one rail stand
 62 um apart on the diagonal. Each column stands over every second pair of VDD and VSS stripes on M9, and each bump
 is modelled as a 16 um pad that feeds its own rail's stripe at nine points 2 um apart. ``make power-sources``
 writes these points from the final DEF into signoff/warta_ufd.power.toml (``scripts/bump_sources.py``). The

@@ -33,13 +33,13 @@ reason = "scan chains are stitched after synthesis, in functional mode scan_en i
 [[timing.port]]
 name = ["ring_*", "scan_in[19]", "scan_out[19]"]
 modes = ["func"]
-input_ns = [0.02, 6.0]
+input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.02, 0.3]
+input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
 [[timing.port]]
