@@ -48,13 +48,14 @@ power-sources: final-warta_ufd
 	$(PYTHON) scripts/bump_sources.py build/warta_ufd/6_final.def --out signoff/warta_ufd.power.toml
 
 # HAND-OFF VIEWS
-views: gds-ufd_engine abstract-ufd_engine gds-warta_ufd
+views: gds-ufd_engine abstract-ufd_engine gds-warta_ufd abstract-warta_ufd
 	@for level in $(SIGNOFF_LEVELS); do \
 	  mkdir -p build/views/$$level && \
 	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef build/views/$$level/ && \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/ || exit 1; \
 	done
 	cp build/ufd_engine/abstract/ufd_engine.lef build/ufd_engine/abstract/ufd_engine_*.lib build/views/ufd_engine/
+	cp build/warta_ufd/abstract/warta_ufd.lef build/warta_ufd/abstract/warta_ufd_*.lib build/views/warta_ufd/
 	@ls -l build/views/*
 	@$(MAKE) --no-print-directory views-check
 

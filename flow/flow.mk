@@ -77,6 +77,13 @@ abstract-ufd_engine: final-ufd_engine
 	  -- build/ufd_engine/stamps/final.hash flow/stages/abstract.tcl flow/lib/clock.tcl constraints/ufd_engine.func.sdc $(common_tcl) -- \
 	  env $(call flow_env,ufd_engine) sh -c 'for corner in SS FF TT; do FLOW_CORNER=$$corner $(OPENROAD) flow/stages/abstract.tcl || exit 1; done'
 
+# The top's own abstract for chip integration, with the partitions' views read as hardened blocks.
+.PHONY: abstract-warta_ufd
+abstract-warta_ufd: final-warta_ufd
+	@cd $(FLOW_ROOT) && $(STAGE) abstract-warta_ufd build/warta_ufd/stamps/abstract.hash build/warta_ufd/abstract/warta_ufd.lef build/warta_ufd/logs/abstract.log \
+	  -- build/warta_ufd/stamps/final.hash flow/stages/abstract.tcl flow/lib/clock.tcl constraints/warta_ufd.func.sdc $(common_tcl) -- \
+	  env $(call flow_env,warta_ufd) sh -c 'for corner in SS FF TT; do FLOW_CORNER=$$corner $(OPENROAD) flow/stages/abstract.tcl || exit 1; done'
+
 # FLOORPLAN CHECKS
 CHECK_DB_ufd_engine ?= 3_place.odb
 CHECK_DB_warta_ufd ?= 3_place.odb
