@@ -29,8 +29,11 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top_index and not cell.name.startswith("VIA_") and not cell.name.endswith("_DEF_FILL"):
             cell.clear()
+    # A block's GDS holds its own copy of every kit cell it uses, which would otherwise be added to the kit's.
+    gds_options = pya.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for gds in args.gds:
-        layout.read(gds)
+        layout.read(gds, gds_options)
 
     merged = pya.Layout()
     merged.dbu = layout.dbu
