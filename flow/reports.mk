@@ -105,6 +105,68 @@ flat-timing:
 	  grep -q '^flat_timing $(mode) $(corner): 2 passed, 0 failed' build/flat/timing_$(mode)_$(corner).log || status=1; } && )) \
 	exit $$status
 
+# ABSTRACT TIMING
+# The top with each partition as its Liberty view, in the path classes of the flat timing, to correlate with it
+ABSTRACT_TIMING_DIR ?= build/abstract_timing
+FLAT_TIMING_DIR ?= build/flat
+timing_modes := func shift
+timing_tables = $(foreach mode,$(timing_modes),$(foreach corner,$(CORNERS),$(1)/timing_$(mode)_$(corner).rpt))
+abstract_tables := $(call timing_tables,$(ABSTRACT_TIMING_DIR))
+
+define abstract_timing_rule
+$(ABSTRACT_TIMING_DIR)/timing_$(1)_$(2).rpt: scripts/abstract_timing.tcl constraints/warta_ufd.$(1).sdc flow/warta_ufd/setup.tcl \
+  $(common_tcl) $(FINAL_NETLIST_warta_ufd) $(FINAL_SPEF_warta_ufd_$(2)) $(ENGINE_VIEW_$(2))
+	@cd $(FLOW_ROOT) && mkdir -p $(ABSTRACT_TIMING_DIR) && rm -f $$@ && \
+	  env FLOW_LEVEL=warta_ufd FLOW_BUILD=$(ABSTRACT_TIMING_DIR) ABSTRACT_OUT=$(ABSTRACT_TIMING_DIR) \
+	  ABSTRACT_TOP_NETLIST=$(FINAL_NETLIST_warta_ufd) ABSTRACT_TOP_SPEF=$(FINAL_SPEF_warta_ufd_$(2)) ABSTRACT_VIEW=$(ENGINE_VIEW_$(2)) \
+	  REPORT_MODE=$(1) REPORT_CORNER=$(2) $(STA) scripts/abstract_timing.tcl > $(ABSTRACT_TIMING_DIR)/timing_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(ABSTRACT_TIMING_DIR)/timing_$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(timing_modes),$(foreach corner,$(CORNERS),$(eval $(call abstract_timing_rule,$(mode),$(corner)))))
+
+# correlation_run FOLDER: correlation.py on the abstract and flat tables copied under FOLDER
+correlation_run = $(PYTHON) scripts/correlation.py --abstract $(1)/abstract --flat $(1)/flat --modes $(timing_modes) --corners $(CORNERS)
+correlation_copies = rm -rf $(1) && mkdir -p $(1)/abstract $(1)/flat && cp $(abstract_tables) $(1)/abstract && \
+  cp $(call timing_tables,$(FLAT_TIMING_DIR)) $(1)/flat
+correlation_bad_dir = $(ABSTRACT_TIMING_DIR)/correlation_bad
+first_table = timing_$(firstword $(timing_modes))_$(firstword $(CORNERS)).rpt
+last_table = timing_$(lastword $(timing_modes))_$(lastword $(CORNERS)).rpt
+
+.PHONY: abstract-timing correlation correlation-bad
+abstract-timing: $(abstract_tables)
+	@cd $(FLOW_ROOT) && for table in $(abstract_tables); do grep -h '^abstract_timing ' $${table%.rpt}.log || exit 1; done
+
+correlation: $(abstract_tables)
+	@cd $(FLOW_ROOT) && $(PYTHON) scripts/correlation.py --abstract $(ABSTRACT_TIMING_DIR) --flat $(FLAT_TIMING_DIR) \
+	  --modes $(timing_modes) --corners $(CORNERS)
+
+# Copies of the tables, each damaged in one way, must each be refused with the damaged file named. The unaltered
+# copies must read, so that a refusal cannot come from a missing flat run.
+correlation-bad: $(abstract_tables)
+	@cd $(FLOW_ROOT) && bad=$(correlation_bad_dir) && $(call correlation_copies,$$bad/intact) && \
+	  $(call correlation_run,$$bad/intact) > $$bad/intact.txt \
+	  || { cat $$bad/intact.txt; echo "correlation-bad: the unaltered tables do not read" >&2; exit 1; }
+	@cd $(FLOW_ROOT) && bad=$(correlation_bad_dir) && $(call correlation_copies,$$bad/truncated) && \
+	  table=$$bad/truncated/flat/$(first_table) && \
+	  head -n $$(( $$(grep -n '^class ' $$table | cut -d: -f1) + 4 )) $$table > $$table.part && mv $$table.part $$table && \
+	  { if $(call correlation_run,$$bad/truncated) > $$bad/truncated.txt; then \
+	    echo "correlation-bad: a truncated flat table was read" >&2; exit 1; fi; } && \
+	  grep "^correlation: FAIL $$table: no row for" $$bad/truncated.txt \
+	  || { cat $$bad/truncated.txt; echo "correlation-bad: the truncated table was not named" >&2; exit 1; }
+	@cd $(FLOW_ROOT) && bad=$(correlation_bad_dir) && $(call correlation_copies,$$bad/unreadable) && \
+	  table=$$bad/unreadable/abstract/$(first_table) && sed -i 's/^\(top to engine  *\)[-0-9.]*/\1n\/a/' $$table && \
+	  { if $(call correlation_run,$$bad/unreadable) > $$bad/unreadable.txt; then \
+	    echo "correlation-bad: an unreadable class row was read" >&2; exit 1; fi; } && \
+	  grep "^correlation: FAIL $$table:[0-9]*: cannot read the class row 'top to engine" $$bad/unreadable.txt \
+	  || { cat $$bad/unreadable.txt; echo "correlation-bad: the unreadable row was not named" >&2; exit 1; }
+	@cd $(FLOW_ROOT) && bad=$(correlation_bad_dir) && $(call correlation_copies,$$bad/missing) && \
+	  table=$$bad/missing/abstract/$(last_table) && rm $$table && \
+	  { if $(call correlation_run,$$bad/missing) > $$bad/missing.txt; then \
+	    echo "correlation-bad: a missing abstract table passed" >&2; exit 1; fi; } && \
+	  grep "^correlation: FAIL .*No such file.*$$table" $$bad/missing.txt \
+	  || { cat $$bad/missing.txt; echo "correlation-bad: the missing table was not named" >&2; exit 1; }
+	@echo "correlation-bad: truncated, unreadable and missing tables refused as expected"
+
 # IR SUM
 # Each level's worst drop per rail, from its last whole sign-off run
 IR_REPORTS ?= build/signoff/ufd_engine/report.json build/signoff/warta_ufd/report.json
