@@ -45,10 +45,27 @@ def read_report(path):
     return chains
 
 
-def compare_report(chain, entry):
+def port_bits(module):
+    bits = set()
+    for name, direction, msb, lsb in module.ports:
+        if msb is None:
+            bits.add(name)
+        else:
+            bits.update(f"{name}[{i}]" for i in range(min(msb, lsb), max(msb, lsb) + 1))
+    return bits
+
+
+# The ECO stage gives a register named exactly after a port bit a _reg suffix (edge_data[95] becomes
+# edge_data_reg[95]), after the chain report was written.
+def routed_name(name, ports):
+    return re.sub(r"^(.*?)(\[\d+\])?$", r"\1_reg\2", name) if name in ports else name
+
+
+def compare_report(chain, entry, ports):
     if entry is None:
         return "not in the chain report"
     clock, flops, first, last = entry
+    first, last = routed_name(first, ports), routed_name(last, ports)
     found = []
     if flops != chain.length:
         found.append(f"report gives {flops} flops")
@@ -92,7 +109,8 @@ def trace(arguments):
         blocks[ENGINE] = [netlist.trace(block, k) for k in range(ENGINE_CHAINS)]
         if ENGINE in reports:
             for chain in blocks[ENGINE]:
-                report_issues[chain.index] = compare_report(chain, reports[ENGINE].get(chain.index))
+                report_issues[chain.index] = compare_report(chain, reports[ENGINE].get(chain.index),
+                                                             port_bits(block.module))
 
     modules = netlist.read_modules(arguments.netlist)
     if arguments.level not in modules:
@@ -108,7 +126,7 @@ def trace(arguments):
             inner = report_issues.get(chain.index % ENGINE_CHAINS)
             issues[chain.index] = f"{ENGINE} chain {chain.index % ENGINE_CHAINS}: {inner}" if inner else None
         elif arguments.level in reports:
-            issues[chain.index] = compare_report(chain, reports[arguments.level].get(chain.index))
+            issues[chain.index] = compare_report(chain, reports[arguments.level].get(chain.index), port_bits(top.module))
 
     # Flops that no chain reaches
     unchained = []
