@@ -211,3 +211,23 @@ stood that hour; their records say which RTL they read.
      - 0
      - -
      - 3,952
+   * - expansion-rate-2
+     - 766b454
+     - ufd_engine
+     - bench, coverage, mutants and the long-list probe on the RTL with attempts 1 and 3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - engine-route-4
+     - ecb0f62 (stages from 766b454 to b70dc7f)
+     - ufd_engine
+     - from synthesis to GDS, views, whole sign-off run: SIGNOFF PASS
+     - +1.1
+     - 0
+     - +2.7 (FF, both modes)
+     - 0
+     - 0
+     - 5,277

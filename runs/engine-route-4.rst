@@ -39,3 +39,63 @@ Each stage was judged before the next one started:
 
   The shift-mode hold miss of the previous engine (-9.8 ps at FF on 65 input paths) is gone, and setup met without
   swaps, where the previous engine needed 26 from -6.67 ps.
+
+Sign-off
+--------
+
+The first whole sign-off run failed only on its bookkeeping: the pending row for shift-mode hold had nothing left
+under it, and runs/signoff.csv still held the old bench figures (415 cycles a window, 0.278 expansions a cycle). With
+the row removed and the figures recorded, the second run (``signoff run signoff/ufd_engine.toml``, 12 minutes at the
+tool's default parallelism) gave::
+
+    SIGNOFF PASS ufd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The whole list is in runs/reports/engine_signoff.txt. The own checks on this build pass: ``make clocks-ufd_engine``
+(runs/reports/engine_clocks.txt), ``make targets-ufd_engine`` and ``make scan-shift-ufd_engine``
+(runs/reports/engine_scan_shift.txt). The scan check first failed chain 19, because the chain report names its last
+flop ``ring_out_data[30]``, which the ECO stage renames ``ring_out_data_reg[30]``; the check now reads the report's
+ends under the same rule (18cccc6).
+
+.. list-table:: Against runs/engine-route-3.rst
+   :header-rows: 1
+
+   * - figure
+     - engine-route-3
+     - this build
+   * - setup at SS, extracted, sign-off (ps)
+     - +3.89 (after 26 swaps)
+     - +1.11 (no swap)
+   * - hold at FF, functional / shift (ps)
+     - +4.2 / -9.8
+     - +2.69 / +2.69
+   * - skew at SS / FF, own report (ps)
+     - 58.4 / 46.9
+     - 61.8 / 48.7
+   * - register insertion at SS (ps)
+     - 297.6 (SRAM pins up to 308.3)
+     - 291.0 (SRAM pins up to 319.9)
+   * - SRAM lead on the register mean, SS / FF (ps)
+     - -10.3 / -3.9
+     - -33.0 / -18.4 (aim -15, report bounds -35 to 60)
+   * - hold buffers, share of cell area
+     - 2.77%
+     - 3.34% (2,418 cells)
+   * - SLVT share of cells
+     - 3.4%
+     - 3.5%
+   * - utilization
+     - 54.6%
+     - 54.7%
+   * - IR drop, VDD (sign-off)
+     - 0.51%
+     - 0.51%
+   * - power on the workload (estimate)
+     - 61.6 mW
+     - 61.6 mW
+   * - workload cycles a window, expansions a cycle
+     - 415, 0.278
+     - 380, 0.387
+
+The SRAM taps landed 18 ps behind their aim at SS, close to the 20 ps that the clock report's lower bound allows
+for, so the bound has little room left. Setup is met by 1.1 ps, which leaves no margin for flat timing, where a
+block's paths read a few ps worse than alone.
