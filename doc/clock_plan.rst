@@ -1,182 +1,132 @@
 Clock plan
 ==========
 
-Warta-UFD has two asynchronous clocks. ``core_clk`` (1.111 ns) enters at the centre of the top's south edge and
-``ring_clk`` (10 ns) at its south-west corner. In each partition both clocks enter at the south edge. Every tree is
-built in SLVT buffers (BUFx4, BUFx8, BUFx12f) with M5 wire resistance, and every clock gate is sized to ICGx2 or
-ICGx4 in SLVT before the tree. Figures are propagated arrivals from the clock port at SS (0.63 V, 100 C) and FF,
-with the SDC's driving cell on the port and the extracted parasitics of the named run. The SRAM views are typical
+Warta-UFD runs on two asynchronous clocks, ``core_clk`` (1.111 ns) and ``ring_clk`` (10 ns). Both levels build
+their trees from SLVT buffers (BUFx4, BUFx8 and BUFx12f), and the tree builder models clock wire with M5's RC.
+Every clock gate is sized before the tree to ICGx2 in SLVT for up to 32 loads and to ICGx4 above that. The
+wrapper's ICGx1 in RVT drives up to 248 flops and set a 422 ps insertion delay in the first trial
+(runs/engine-cts-1.rst).
+
+.. list-table:: Clock pins
+   :header-rows: 1
+
+   * - clock
+     - period
+     - top pin
+     - partition pin
+   * - ``core_clk``
+     - 1.111 ns
+     - south edge, centre (M5)
+     - south edge, centre (M5)
+   * - ``ring_clk``
+     - 10 ns
+     - west edge, south end (M4)
+     - west edge, below the bank keep-out (M4)
+
+Arrivals in this note are propagated from the clock port at SS (0.63 V, 100 C) and FF. The SRAM views are typical
 only, so the SRAM pin figures are estimates.
 
-Partition
----------
+Budgets
+-------
 
-The tree builder builds the register tree and a subtree below every clock gate. Left to itself, it hangs the gates
-on a shallow tree of their own and delays the ungated registers with a chain of buffers at the root until they meet
-the slowest gated branch. That left the gated groups spread from 213 ps (``u_streamer.u_full_gate``, 24 flops) to
-282 ps at SS on the routed engine, and with the north-west corner of the ungated tree at 292.5 ps they set the
-79.6 ps skew. ``flow/ufd_engine/clock.tcl`` therefore reworks the builder's tree in four steps:
+``scripts/clock_report.tcl`` checks these limits at SS and at FF on the routed databases (``make clocks-ufd_engine``,
+``make clocks-warta_ufd`` and ``make clocks-flat``).
 
-- The trunk chain is cut back as far as the slowest gated branch allows. The floor is the latest mean that any gate
-  reaches when hung on the earliest tree net within 45 um of it, and the streamer's outbox gate (240 flops, about
-  117 ps from its CLK pin to its flops) sets it.
-- A leaf buffer more than 8 um from the centre of its sinks is moved onto it. The builder had left two leaves below
-  ``u_find.g_read[0]`` at the branch points of its H-tree, about 40 um from their flops, and that gave the 13 flops
-  the 66.3 ps edge at TT.
-- Every clock gate is hung again on a tree net that drives only buffers and gates, so that its flops arrive at the
-  mean of the ungated registers. Where no net near the gate is late enough, BUFx4 delay buffers go in front of it.
-  A net takes at most three gates, and leaf nets take none, so that the ungated registers keep their arrival.
-- Each SRAM keeps its own BUFx4 tap beside its clock pins, and the tap's lead on the register mean is set from the
-  slack on both sides of the macro, as below.
-
-An earlier SRAM clock takes from the setup slack of the address and write data into the SRAM what it gives to the
-read data out through the compare. The lead of each SRAM is therefore moved by half the difference of the two worst
-setup slacks, in two rounds on the placement estimate, and it is kept where the hold slack into the SRAM stays
-positive. The banks come out with far more slack on the read side (about 300 to 420 ps) than on the write and
-address side (10 to 50 ps), so they would take a negative lead of some tens of ps. A lead below zero puts the SRAM
-pins behind the register mean and makes them the partition's latest sinks, which the top pays for in its flat
-budget. The builds up to runs/engine-route-3.rst held the lead between 0 and 60 ps. The banks ended at the lower
-bound, and after routing the SRAM pin mean stood 10.3 ps behind the register mean, with the worst setup path of the
-engine into a bank's read address. The lead is now aimed between -15 and 60 ps, which gives that path up to 15 ps,
-and the clock report holds the mean lead to -35 to 60 ps, allowing for the taps' landing error.
-
-The partition's port budgets count from its register mean, so its timing view carries that latency.
-
-Measured on the routed engine of runs/engine-route-2.rst (``make clocks-ufd_engine``), before the rework:
-
-.. list-table::
+.. list-table:: Clock limits (ps)
    :header-rows: 1
 
-   * - core_clk
-     - SS (ps)
-     - FF (ps)
-     - budget (ps)
-   * - register arrival, min / mean / max
-     - 212.9 / 263.0 / 292.5
-     - 135.9 / 169.2 / 195.7
-     - 350 (max)
-   * - skew between registers
-     - 79.6
-     - 59.8
+   * - limit
+     - ``core_clk``
+     - ``ring_clk``
+   * - insertion delay from a partition's clock pin to its registers and SRAM pins
+     - 350
+     - 150
+   * - insertion delay from the top's clock pin to each partition clock pin
+     - 245
+     - 445
+   * - insertion delay from the top's clock pin to any register or SRAM pin, flat
+     - 595
+     - 595
+   * - skew between the registers of one level
      - 80
-   * - SRAM pins (18), min / mean / max
-     - 229.5 / 248.2 / 266.1
-     - 141.4 / 162.7 / 182.9
-     -
-   * - SRAM lead on the register mean
-     - 14.8
-     - 6.5
-     -
-   * - clock-gate pins (72), mean
-     - 186.4
-     - 119.6
-     -
-
-The rework has not been routed yet. Both trees below are compared on global routes (the stage's database, routed
-again globally with the stage's layer adjustments, parasitics from ``estimate_parasitics -global_routing``, and
-``scripts/clock_report.tcl`` pointed at the result):
-
-.. list-table::
-   :header-rows: 1
-
-   * - core_clk
-     - before, SS (ps)
-     - after, SS (ps)
-     - before, FF (ps)
-     - after, FF (ps)
-     - budget (ps)
-   * - register arrival, min / mean / max
-     - 231.7 / 284.0 / 316.6
-     - 252.9 / 279.8 / 305.8
-     - 147.6 / 182.1 / 215.8
-     - 159.5 / 179.0 / 205.8
-     - 350 (max)
-   * - skew between registers
-     - 84.9
-     - 52.9
-     - 68.2
-     - 46.2
      - 80
-   * - SRAM pins (18), min / mean / max
-     - 249.7 / 273.3 / 303.2
-     - 210.7 / 272.2 / 295.5
-     - 154.4 / 181.1 / 210.6
-     - 132.1 / 172.6 / 198.4
-     -
-   * - SRAM lead on the register mean
-     - 10.7
-     - 7.6
-     - 1.0
-     - 6.4
-     -
-   * - clock-gate pins (72), mean
-     - 203.7
-     - 201.0
-     - 130.3
-     - 127.4
+   * - skew between communicating registers and SRAM pins across a partition boundary
+     - 100
+     - 100
+   * - mean SRAM pin lead on the register mean, in a partition
+     - -35 to 60
      -
 
-The same databases give these figures for timing and for the clock edge:
+For ``core_clk`` we aim at 300 ps inside a partition and 220 ps at the top, which leaves 75 ps of the flat budget in
+hand. ``ring_clk`` reaches only 187 registers in a partition, so its tree there keeps 150 ps. At the top the ring's
+balance delays every partition pin to the latest one, behind the longest trunk from the west pin, and its pins
+therefore get 445 ps (review case U6). The top's registers are balanced to the partitions' registers, so the
+top's level report holds them to the flat 595 ps.
 
-.. list-table::
-   :header-rows: 1
+Partition tree
+--------------
 
-   * - check
-     - before
-     - after
-   * - worst setup slack, SS and FF (ps)
-     - -22.7 (``g_bank[4]`` write mask)
-     - -13.9 (``g_bank[4]`` write mask)
-   * - worst hold slack, SS and FF (ps)
-     - -5.4
-     - +7.7
-   * - slowest register clock edge at TT (ps)
-     - 70.1, 15 pins over 60
-     - 23.7, none over 60
-   * - setup / hold after the stage's own repair on global routes (ps)
-     - +0.17 / +10.01
-     - +0.54 / +10.02
+The SRAM clock pins are taken off the net first, and the tree builder then builds the register tree with a subtree
+below every clock gate. Left to itself, it would hang the gates on a shallow tree of their own and delay the
+ungated registers behind a buffer chain at the root until they meet the slowest gated branch.
+``flow/ufd_engine/clock.tcl`` therefore reworks the builder's tree:
 
-The insertion delay drops by 10.8 ps at SS and the skew by 32 ps. One trunk buffer goes, and the rest of the gain
-is the spread of the gated groups, which the flow hangs within about 23 ps of the ungated mean on the placement
-estimate. On global routes the ungated registers spread over 32 ps by themselves at TT, and the gated groups come
-out up to 27 ps early against them (``u_find.g_read[3]`` and ``u_growth.g_flags[2]``), since wires to the gates'
-subtrees are shorter than the estimate has them. ``ring_clk`` reaches its 187 registers within 12.3 ps at SS.
+- The trunk chain is cut back as far as the slowest gated branch allows. The floor is the latest mean that any
+  gate's flops reach when the gate hangs on the earliest branching tree net within 45 um of it.
+- A leaf buffer more than 8 um from the centre of its sinks is moved onto it. The builder leaves some leaves of a
+  gated subtree at its branch points, tens of microns from their flops, which then see a slow edge.
+- Each clock gate is hung again on a tree net that drives only buffers and gates, chosen so that its flops arrive
+  within 5 ps of the ungated register mean. Where no nearby net is late enough, BUFx4 delay buffers go in front
+  of the gate. A net takes at most three gates and leaf nets take none, so that the ungated registers keep
+  their arrival.
+- Each SRAM gets a BUFx4 tap beside its clock pins (``rclk`` and ``wclk`` on a record bank, ``clk`` on a list
+  memory), hung on the register tree net that gives it the lead set from its slack.
 
-The remaining setup misses are all into the banks' write and address pins, which is the side that a negative lead
-would help. A build with the leads free to fall below zero gave the same -13.9 ps, and one with a 30 um gate
-reach and the bound gave -7.5 ps, so the bound costs no setup within the noise of repair on this placement, while
-it keeps the SRAM pins from setting the insertion delay. The SRAM taps still land up to about 30 ps off their aim, because
-the BUFx4 tap drives the macro's clock pins with an edge of about 100 ps at SS and the placement estimate reads
-that delay poorly.
+The lead is the time by which the SRAM pins arrive ahead of the register mean. An earlier SRAM clock takes from the
+setup slack of the address and write data into the macro what it gives to the read data out. Each lead starts at
+20 ps and moves by half the difference of the two worst setup slacks, in two rounds on the placement estimate. It
+never drops by more than the hold slack into the macro allows, and it is clamped to -15 to 60 ps. The record banks
+are tight on the address and write side and have hundreds of ps on the read side, so they take the lower bound. A
+lower lead would make the SRAM pins later still, and they already set the partition's insertion delay (see the
+figures below). The bound was 0 ps up to runs/engine-route-3.rst, whose worst setup path ran into a bank's read
+address. The taps are aimed on the placement estimate and land up to about 20 ps late after routing, so the clock
+report accepts a mean lead down to -35 ps.
 
-Top
----
+The partition's port budgets count from its register mean (``at_mean_arrival``), so its timing views carry the
+latency of its tree from the clock pin.
 
-The top's clock pin drives one buffer, which feeds two trees of the top's own through a root buffer each
-(``flow/warta_ufd/clock_partitions.tcl``). Both halve their sinks along the strip, with a node buffer in the strip
-under each half's centre and a repeater on every strip wire over 80 um. One tree ends in a leaf buffer beside each
-partition clock pin. The other ends at the top's 39 clock gates and at the taps, each of which drives up to 24
-neighbouring ungated registers, and the tree builder builds the subtrees below the gates and taps. A link stage's
-ungated registers get a tap of their own, and the bisection never parts the gates and taps of one link stage, so
-all of them hang below one node.
+Top tree
+--------
+
+``flow/warta_ufd/clock.tcl`` cuts the top's ungated registers along the strip into groups of 24 neighbours, each
+behind a BUFx12f tap at the group's centre, and the tree builder builds only the subtrees below the taps and the
+clock gates. Above them ``flow/warta_ufd/clock_partitions.tcl`` builds two trees per clock. The clock pin drives one
+buffer beside it, whose net feeds a root buffer for the partitions' tree and one for the top's tree, so that either
+side can be delayed alone.
+
+- Both trees halve their sinks along the strip, with a BUFx12f node at the strip's mid-height under the centre of
+  each half and a repeater on each strip wire over 80 um.
+- The partitions' tree ends in a column node under each column of two partitions. The column node feeds a leaf
+  buffer just outside each of the two partition clock pins.
+- The gates and taps of a link stage hang below a branch buffer on the column node that feeds their own
+  partition's leaf. The stage's registers then share the clock path with that partition down to the column node,
+  and the derate falls only on the branches below it (T1, U2). The stage's ungated registers have taps of their own
+  (T7), and its gates and taps are never split between branches (T2).
+- The rest of the top's gates and taps hang on the top's tree.
 
 Clock routes
 ~~~~~~~~~~~~
 
-Clock nets route on M4 to M7. The nets of the top's own trees and the clock ports carry a non-default rule of
-twice the spacing (0.048 um on M4 and M5, 0.064 um on M6 and M7) at the layers' own width, because the kit's width
-tables allow no width between the minimum and five times it. The tree stage routes every clock net before the data
+Clock nets route on M4 to M7. The nets of the two trees and the clock ports carry a non-default rule of twice the
+spacing (0.048 um on M4 and M5, 0.064 um on M6 and M7) at the minimum width, because the kit's width tables allow
+no width between the minimum and five times it. The tree stage routes all clock nets globally before the data
 nets, with the layer adjustments of global routing, and balances on the parasitics of those routes.
 
 The global router closes the last free layer over a macro when the layer above it lies outside the routing range.
-The partition's abstract obstructs M1 to M6, so with the signal range ending at M7 the router had M7 closed over
-every partition, and in the previous build the wire from a column node to its north leaf ran along the strip on M6,
-up the column channel on M5 and back along the channel between the rows on M4, 273 um instead of 146 um. The top's
-global routing therefore runs up to M8 with no capacity on M8 (``flow/warta_ufd/route.tcl``): M7 stays open over
-the partitions, no guide reaches M8, and detailed routing keeps to M2 to M7 as the specification's top layer asks.
-On the previous build's tree this alone took the north row's core_clk pins from about 346 ps to 227 to 234 ps at
-SS, against 236 to 244 ps for the south row.
+The partition's abstract obstructs M1 to M6, so with the range ending at M7 the router closed M7 over all
+partitions and sent the north row's clock wires round the south row (runs/top-route-3.rst). The top's global
+routing therefore runs up to M8 with no capacity on M8 (``flow/warta_ufd/route.tcl``). M7 stays open over the
+partitions, no guide reaches M8, and detailed routing keeps to M2 to M7.
 
 .. list-table:: Wire from a core_clk column node to its north leaf, SS
    :header-rows: 1
@@ -189,119 +139,242 @@ SS, against 236 to 244 ps for the south row.
      - 12.5 Ohm, 0.147 fF (less at twice the spacing)
    * - wire resistance, capacitance, delay (0.38 RC)
      - 1.82 kOhm, 21.4 fF, 14.8 ps
-   * - previous route (273 um on M4 to M6)
-     - 4.9 kOhm, 49 fF, 90 ps
+   * - the same wire round the south row (273 um on M4 to M6)
+     - 4.9 kOhm, 49 fF, about 90 ps
 
-A repeater pays once the wire's own delay, 0.38 rcL\ :sup:`2`, exceeds about two BUFx12f delays (18 to 26 ps each
-at SS in this tree). On M7 that is about 250 um, beyond the 146 um crossing, over which no repeater could stand
-anyway. The 80 um segments along the strip are kept because they also bound the slew at each node.
+A repeater pays once the wire's own delay, 0.38 rcL\ :sup:`2`, exceeds about two BUFx12f delays (about 22 ps each
+at SS). On M7 that happens at about 250 um, well beyond the 146 um crossing, and no repeater could stand over the
+partition anyway. The 80 um segments along the strip are kept because they also bound the slew at each node.
 
 Partition latency
 ~~~~~~~~~~~~~~~~~
 
 The top balances against the partition's register mean, counted from its clock pin, at each corner. SS comes from
-the arrivals report of the views (``abstract/ufd_engine_arrivals_ss.rpt``). The views carry no FF report, so the tree
-stage times the partition's final netlist and parasitics at FF in a session of its own, without a driving cell on
-the clock port as in the views' SS session. A figure scaled from SS by the views' clock tree paths, as the previous
-flow used, comes out 6 ps late.
-
-.. list-table:: Partition register mean from its clock pin (ps)
-   :header-rows: 1
-
-   * - clock
-     - SS (views)
-     - FF (timed)
-     - FF scaled from SS
-   * - core_clk
-     - 238.9
-     - 158.9
-     - 165.2
-   * - ring_clk
-     - 78.1
-     - 54.7
-     - 57.0
+the views' arrivals report (``abstract/ufd_engine_arrivals_ss.rpt``). The views carry no FF report, so the tree stage
+times the partition's final netlist and parasitics at FF in a separate session. Both sessions leave the driving
+cell off the clock port (``flow/stages/abstract.tcl`` and the tree stage's FF script), so the two corners are timed
+alike (U3). A latency scaled from SS by the views' clock tree paths comes out several ps late (T5).
 
 Balance
 ~~~~~~~
 
-Every figure of the balance is taken at SS and at FF separately, on the global routes:
+The balance works on the global routes, and each offset is taken at SS and at FF separately:
 
-- A partition pin that is early at both corners, by more than 10 ps at SS and the same share of a buffer at FF, gets
-  a buffer in front of its leaf.
-- A link stage's group aims at its own partition's register arrival (pin plus latency at the same corner) and every
-  other group at the partitions' mean. A group is the registers below one gate or tap.
-- The top's root is delayed while every group is still more than 20 ps early, counting for each group the SS delay
-  that would leave it equally far off at both corners. A group late by more than 12 ps on that count delays the
-  partitions' root instead.
+- A partition pin that is early at both corners, by more than 10 ps at SS and by 10 ps scaled with the pin
+  buffer's FF to SS ratio at FF, gets a buffer in front of its leaf.
+- A group is the set of registers below one gate or tap. A link stage's group aims at its own partition's register
+  arrival (pin plus latency at the same corner), and the other groups aim at the partitions' mean.
+- The top's root is delayed while every group of the top's tree is still more than 20 ps early, counting for each
+  group the SS delay that would leave it equally far off at both corners. The shared trunk then carries most of the
+  delay, and hold checks between groups get it back as common path. A group of the top's tree late by more than
+  12 ps on that count delays the partitions' root instead, and a late link stage group delays all eight leaves by
+  one buffer, below the branch points.
 - Each group then gets a chain of BUFx4 buffers, and at most one BUFx2 at its end, that leaves the worse of its two
-  corners smallest. The BUFx2 keeps about 50% of its SS delay at FF against the BUFx4's 57%, so it also moves the two
-  corners apart. A chain grows by half its remaining length a step, with the buffer delays timed after each step.
-- The log prints every group's offset at SS and at FF, and warns when one stays more than 20 ps off.
+  corners smallest. A link stage takes the part that all its groups need in front of its branch buffer. A chain
+  grows by half its remaining length per step, with the buffer delays timed again after each step.
+- The log prints each group's offset at SS and at FF, and warns when one stays more than 20 ps off.
 
-The two sides do not scale alike between the corners. The partition's own tree keeps 66% of its SS delay at FF,
-while the top's SLVT buffers keep 50 to 57%. A group that meets its partition at SS is therefore about
-25 ps early at FF, and the balance leaves about half of that at each corner.
+The two sides do not scale alike between the corners. The partition's tree keeps 67% of its SS delay at FF (154.7
+against 232.2 ps), while the top's SLVT chain buffers keep only a little over half. A group that meets its partition
+at SS is therefore early at FF, and the balance splits the difference between the two corners (U4). The BUFx2 keeps
+less of its delay at FF than the BUFx4, so it also moves the two corners apart.
 
-Measured at the tree stage and at global routing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Engine figures
+--------------
 
-The figures below come from the tree stage's log and the stage reports of the top of runs/top-route-3.rst, built on
-the engine of runs/engine-route-3.rst, against the previous build (runs/top-route-2.rst) at the same stages.
+The figures come from the signed-off engine of runs/engine-route-4.rst (``make clocks-ufd_engine``,
+runs/reports/engine_clocks.txt), on the extracted parasitics of the routed database, with the SDC's driving cell on
+the clock port.
 
-.. list-table:: Clock arrivals (ps)
+.. list-table:: Engine clock arrivals (ps)
    :header-rows: 1
 
    * - quantity
-     - previous build
-     - this flow
-   * - core_clk partition pins at SS, min to max
-     - 256.0 to 349.2
-     - 238.3 to 248.3
-   * - core_clk partition pins at FF, min to max
-     - 160.5 to 245.9
-     - 146.0 to 158.4
-   * - ring_clk partition pins at SS, min to max
-     - 366.7 to 387.1
-     - 365.5 to 376.4
-   * - partition latency, core_clk, SS / FF
-     - 238.9 / scaled
-     - 243.2 / 162.5
-   * - latest core_clk pin plus the partition's latest register (297.6), SS
-     - 616.9
-     - 545.9
+     - SS
+     - FF
+     - limit
+   * - ``core_clk`` registers (4,718), min / mean / max
+     - 229.2 / 256.4 / 291.0
+     - 143.5 / 164.8 / 192.2
+     -
+   * - ``core_clk`` SRAM pins (18), min / mean / max
+     - 247.0 / 289.4 / 319.9
+     - 152.6 / 183.2 / 201.4
+     -
+   * - ``core_clk`` insertion delay, latest sink
+     - 319.9
+     - 201.4
+     - 350
+   * - ``core_clk`` skew between registers
+     - 61.8
+     - 48.7
+     - 80
+   * - mean SRAM pin lead on the register mean
+     - -33.0
+     - -18.4
+     - -35 to 60
+   * - ``core_clk`` clock gate pins (72), min / mean / max
+     - 128.2 / 180.0 / 215.4
+     - 85.1 / 114.0 / 133.4
+     - 350
+   * - ``ring_clk`` registers (187), min / mean / max
+     - 95.7 / 100.4 / 105.5
+     - 57.7 / 62.8 / 67.0
+     - 150
+   * - ``ring_clk`` skew between registers
+     - 9.8
+     - 9.3
+     - 80
+   * - ``ring_clk`` clock gate pin (1)
+     - 54.4
+     - 32.7
+     - 150
+
+The clock report takes the 18 SRAM pins together (two on each of the eight record banks, one on each of the two
+list memories), so it gives no routed figure per macro type. The leads aimed per type come from the tree stage's
+log, in its last round:
+
+.. list-table:: SRAM leads aimed at the tree stage (ps)
+   :header-rows: 1
+
+   * - macro type
+     - setup in / out, hold in
+     - lead aimed
+   * - record bank, fakeregfile_128x64 (8, ``rclk`` and ``wclk``)
+     - -13.8 / 337.9, 7.2 (``g_bank[5]``)
+     - -15.0 on all eight (lower bound)
+   * - list memory, fakeram7_256x32 (2, ``clk``)
+     - 119.7 / 548.4, -16.4 (``g_list[0]``)
+     - 7.5 (``g_list[0]``), -4.3 (``g_list[1]``)
+
+Over the 18 pins the aim averages -13.2 ps, and the routed mean lead is -33.0 ps at SS, so the taps landed about
+20 ps late, at the edge of what the report's lower bound allows for. At that lead the SRAM pins set the engine's
+insertion delay (319.9 against 291.0 ps for the registers at SS). The engine is inside its 350 ps but above the
+planned 300 ps. The clock report keeps the SDC's driving cell on the port, which the views leave off, and its
+register mean runs 24.2 ps later than the views' latency at SS (256.4 against 232.2 ps).
+
+Top figures
+-----------
+
+The top of runs/top-route-4.rst, built on that engine, has been judged at its tree stage and at global routing.
+The routed top's clock reports (``make clocks-warta_ufd`` and ``make clocks-flat``) are not yet in this document,
+so its flat insertion delay, crossing skew and routed pin arrivals are open (U1).
+
+.. list-table:: Top clock figures at the tree stage (ps)
+   :header-rows: 1
+
+   * - quantity
+     - ``core_clk``
+     - ``ring_clk``
+   * - partition latency, SS (views) / FF (timed)
+     - 232.2 / 154.7
+     - 78.6 / 54.2
+   * - partition clock pins at SS, min to max
+     - 235.2 to 240.8
+     - 367.1 to 378.2
+   * - partition clock pins at FF, min to max
+     - 144.0 to 153.9
+     - 235.0 to 248.6
    * - worst group off its target, SS / FF
-     - not logged
-     - 30.4 / 26.3 on core_clk, 20.5 / 28.5 on ring_clk
+     - 21.6 / 26.0
+     - 22.9 / 26.7
+   * - latest pin plus the engine's latest sink, SS (estimate)
+     - 560.7 (240.8 + 319.9)
+     - 483.7 (378.2 + 105.5)
 
-.. list-table:: Timing, partitions as their views (stage reports, ps)
+The eight ``core_clk`` pins lie within 5.6 ps of each other at SS and 9.9 ps at FF. The latest arrives at
+240.8 ps, inside the 245 ps limit but above the planned 220 ps. The flat estimates take the engine's arrivals with
+the SDC's driving cell, so they err late. The groups stay over the 20 ps bound at both corners, which is the
+difference in scaling described under Balance (U4).
+
+.. list-table:: Top timing, partitions as their views (ps)
    :header-rows: 1
 
    * - quantity
-     - previous build
-     - this flow
-   * - worst setup at SS / hold at FF after the tree stage's repair
-     - not kept
-     - +8.2 / +9.5
-   * - hold endpoints / hold cells at the tree stage
-     - 674 / 684
-     - 308 / 301
-   * - worst setup at SS / hold at FF before the repair on global routes
-     - -83.8 / -27.3
-     - -133.7 / -30.4
-   * - worst setup at SS / hold at FF after it
-     - +1.3 / +5.9
-     - +4.4 / -2.8
+     - value
+   * - setup / hold after the tree's repair, placement estimate
+     - +17.8 / +9.8 (303 hold buffers)
+   * - setup at SS before repair on global routes
+     - -101.2 (a port budget into ``u_collect.u_count_gate``, U5)
+   * - hold at FF before repair on global routes
+     - -50.5 on 966 endpoints (worst into ``g_link[4].u_edge_link.out_data[36]``)
+   * - setup at SS / hold at FF after repair on global routes
+     - +3.2 / +1.7 (some hold paths short of the 10 ps repair margin)
    * - global routing overflow
      - 0
-     - 0
 
-The eight core_clk pins lie within 10.0 ps of each other at SS and 12.4 ps at FF, and the north row's pins arrive
-with the south row's. The ring_clk pins arrive at about 370 ps, after the 245 ps budget, because the ring's balance
-delays every pin to its latest, which sits behind the longest channel trunk; the ring's flat insertion of about 500
-ps (the engine's latest ring register at 121.3 ps) stays inside 595 ps (review case U6). The groups' offsets stay
-over the 20 ps bound, which is the difference in scaling described above (U4).
+The routed clock reports print only the spread over the eight partitions (the pins in ``make clocks-warta_ufd``, the
+engine means in ``make clocks-flat``), so each row is to be read per pin in the same sessions. The top's arrivals
+report (``report_clock_arrivals``) cannot stand in for them, because it counts both clock pins of each partition
+under each clock (T6). Until then only the tree stage's spread above is known.
 
-The hold misses before the repair on global routes sit at the link stages' inputs from the partitions: the tree
-stage repairs hold on the placement estimate, whose clock wires are shorter than the global routes that the balance
-read. This flow has not yet been routed in detail or extracted, so its flat insertion, crossing skew and sign-off
-timing are open until the routed build (review case U1).
+.. list-table:: Clock arrival per partition, routed top (ps)
+   :header-rows: 1
+
+   * - partition
+     - row
+     - pin, SS
+     - pin, FF
+     - register mean, SS
+     - register mean, FF
+   * - ``u_engine0``
+     - south
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+   * - ``u_engine1``
+     - south
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+   * - ``u_engine2``
+     - south
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+   * - ``u_engine3``
+     - south
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+   * - ``u_engine4``
+     - north
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+   * - ``u_engine5``
+     - north
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+   * - ``u_engine6``
+     - north
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+   * - ``u_engine7``
+     - north
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+
+Open points
+-----------
+
+- U1. The balance rests on global routes. If detailed routing makes the north row's pins later than their global
+  routes, the fallback is to route the clock nets in detail first and balance on their extraction.
+- U4. The groups stay over the 20 ps bound. Aiming each group from its slack on both sides, with the BUFx2 as a
+  fine step only, is the planned change.
+- U5. The port stages are aimed at the partitions' mean, which only the link stages need, and the late clock takes
+  the margin to the ``edge_*`` pins.
+- U7. The tree stage does not report shift-mode hold between the top's groups.
+- The SRAM taps land close to the report's lower bound, so a later tap on another placement can fail
+  ``sram_lead_core_clk`` without any change to the aim.
