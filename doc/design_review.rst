@@ -125,7 +125,7 @@ balance per corner) against the requirements, doc/plan.rst and doc/clock_plan.rs
      - the top's sign-off run and flat timing at SS and FF
    * - U3. The partition's SS latency comes from the views with a driving cell on the clock port and its FF latency from the netlist without one, so the corner ratio the balance uses is partly an artifact
      - minor
-     - Open: write an FF arrivals report with the views from the same session settings as SS.
+     - Closed: the SS latency comes from the views' arrivals report, which flow/stages/abstract.tcl writes with ``set_driving_cell`` disabled, and the FF latency from the partition's netlist timed with it disabled in the same way (flow/warta_ufd/clock_partitions.tcl); runs/top-route-4.rst logs 232.2 ps (SS) and 154.7 ps (FF).
      - flat timing at SS and FF against the views' latencies
    * - U4. Groups left late at SS and early at FF make top-to-partition paths lose at both corners, and the end BUFx2 moves the corners further apart
      - minor

@@ -140,3 +140,12 @@ images: place-ufd_engine place-warta_ufd
 	  $(PYTHON_EXE) scripts/layout_image.py build/ufd_engine/3_place.def doc/images/ufd_engine_placed.png $(kit_lefs) && \
 	  $(PYTHON_EXE) scripts/layout_image.py build/warta_ufd/3_place.def doc/images/warta_ufd_placed.png $(kit_lefs) \
 	    build/ufd_engine/abstract/ufd_engine.lef
+
+# The routed levels from their GDS, SRAMs drawn at their LEF size and the partitions outlined
+.PHONY: images-routed
+images-routed: gds-ufd_engine gds-warta_ufd
+	@cd $(FLOW_ROOT) && mkdir -p doc/images && \
+	  $(PYTHON_EXE) scripts/gds_image.py build/warta_ufd/6_final.gds doc/images/warta_ufd_routed.png --block ufd_engine \
+	    --lef $(filter %fakeregfile_128x64.lef %fakeram7_256x32.lef,$(kit_lefs)) && \
+	  $(PYTHON_EXE) scripts/gds_image.py build/ufd_engine/6_final.gds doc/images/ufd_engine_routed.png --width 600 \
+	    --lef $(filter %fakeregfile_128x64.lef %fakeram7_256x32.lef,$(kit_lefs))

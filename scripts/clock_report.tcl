@@ -249,6 +249,23 @@ measure insertion_engines {
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
+# Per partition: the clock pin's arrival and its registers' mean and latest arrival
+measure partition_table {
+  foreach clock {core_clk ring_clk} {
+    foreach name $partitions {
+      set pin [get_pins -quiet $name/$clock]
+      set registers [arrivals register $clock $name/*]
+      if {![llength $pin] || ![llength $registers]} {
+        verdict 0 partition_$clock - - "$name: no clock pin or no register on $clock"
+        continue
+      }
+      puts [format "partition %-9s %-8s pin %6.1f  registers mean %6.1f  max %6.1f" $name $clock \
+        [expr {[get_property $pin arrival_max_rise] - [dict get $origins $clock]}] [mean $registers] \
+        [tcl::mathfunc::max {*}$registers]]
+    }
+  }
+}
+
 measure insertion_top {
   set top_registers {}
   foreach {name arrival} [dict get $sinks {register core_clk}] {
