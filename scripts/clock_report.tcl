@@ -215,6 +215,9 @@ if {$scope ne "flat"} {
         if {![llength $pins]} { error "no partition clock pin on $clock" }
         if {![dict exists $top_insertion $clock]} { error "no partition pin budget for $clock" }
         set pin_budget [dict get $top_insertion $clock]
+        foreach {name arrival} [dict get $sinks [list partition $clock]] {
+          puts [format "partition %-22s %-8s pin %6.1f" $name $clock $arrival]
+        }
         verdict [expr {[tcl::mathfunc::max {*}$pins] <= $pin_budget}] partition_pins_$clock \
           [ps [tcl::mathfunc::max {*}$pins]] $pin_budget "partition clock pins [spread $pins]"
       }
@@ -249,18 +252,16 @@ measure insertion_engines {
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
-# Per partition: the clock pin's arrival and its registers' mean and latest arrival
+# Per partition: its registers' mean and latest arrival (the level scope lists its clock pins' arrivals)
 measure partition_table {
   foreach clock {core_clk ring_clk} {
     foreach name $partitions {
-      set pin [get_pins -quiet $name/$clock]
       set registers [arrivals register $clock $name/*]
-      if {![llength $pin] || ![llength $registers]} {
-        verdict 0 partition_$clock - - "$name: no clock pin or no register on $clock"
+      if {![llength $registers]} {
+        verdict 0 partition_$clock - - "$name: no register on $clock"
         continue
       }
-      puts [format "partition %-9s %-8s pin %6.1f  registers mean %6.1f  max %6.1f" $name $clock \
-        [expr {[get_property $pin arrival_max_rise] - [dict get $origins $clock]}] [mean $registers] \
+      puts [format "partition %-9s %-8s registers mean %6.1f  max %6.1f" $name $clock [mean $registers] \
         [tcl::mathfunc::max {*}$registers]]
     }
   }
