@@ -2,7 +2,7 @@ Chip integration notes
 ======================
 
 The chip takes Warta-UFD as one hard macro, ``warta_ufd``, of 620.514 x 285.660 um (177,256 um2,
-runs/reports/top_targets.txt and runs/signoff.csv). The macro holds the eight ``ufd_engine`` partitions in two rows
+runs/top-route-2.rst, runs/reports/top_targets.txt). The macro holds the eight ``ufd_engine`` partitions in two rows
 over a 36 um strip along its south edge, and the strip holds every top register. The chip sees two clocks, two
 reset pins, the syndrome and grown-edge links on the south edge, and the register ring and the scan ports on the
 west edge. The north and east edges carry no pins. Signals use M2 to M7 inside the macro, and M8 and M9 carry its
@@ -11,12 +11,11 @@ notes cover what the chip needs around them.
 
 The macro is not signed off yet. Its figures below come from two builds, and each names its run record:
 
-- the engine of commit b3989ee (runs/engine-route-3.rst), routed, extracted and judged by a whole sign-off run,
-- the top rebuilt on that engine at commit 31fc1ef (runs/top-route-3.rst), which has reached global routing only.
+- the engine of the current RTL (runs/engine-route-4.rst), routed, extracted and passed by a whole sign-off run,
+- the top rebuilt on that engine (runs/top-route-4.rst), whose record reaches global routing.
 
 Where the rebuilt top has no figure yet, we give the previous top build (commit ce52ab8, runs/top-route-2.rst) and
-say so. The RTL has changed since both builds (commit 766b454, runs/expansion-rate-2.rst), and no build of the
-current RTL has a run record, so every physical figure here belongs to the earlier RTL.
+say so. That build ran on an engine of the earlier RTL.
 
 Hand-off views
 --------------
@@ -25,9 +24,9 @@ Hand-off views
 build/views/ufd_engine/ and build/views/warta_ufd/, and ends with ``make views-check`` (scripts/check_assembly.py).
 That check compares the top's GDS with its final DEF and the partition's own GDS. The die box, every partition's
 place and orientation and the partition's layout must match, and every master must have a layout except the
-kit's SRAM models. Every stage is redone only when its inputs change, so after the RTL change above the target
-runs both levels from synthesis. It runs no sign-off, and the chip should take views only from a build whose
-``make signoff`` has passed.
+kit's SRAM models. Every stage is redone only when its inputs change. The target runs no sign-off, and the chip
+should take views only from a build whose ``make signoff`` has passed, which so far is the engine of
+runs/engine-route-4.rst alone.
 
 .. list-table::
    :header-rows: 1
@@ -44,14 +43,14 @@ runs both levels from synthesis. It runs no sign-off, and the chip should take v
      - ufd_engine/6_final.gds
      - ``make gds-ufd_engine``
      - the partition's layout, for checks of the partition alone
-   * - LEF of the partition
-     - ufd_engine/ufd_engine.lef
-     - ``make abstract-ufd_engine``
-     - abstract with pins on M4 and M5 and every layer from M1 to M6 obstructed, read when the top is placed or
-       routed again
-   * - Liberty of the partition
-     - ufd_engine/ufd_engine_ss.lib, _ff.lib, _tt.lib
-     - ``make abstract-ufd_engine``
+   * - LEF
+     - ufd_engine/ufd_engine.lef, warta_ufd/warta_ufd.lef
+     - ``make abstract-LEVEL``
+     - the partition's abstract has pins on M4 and M5 and every layer from M1 to M6 obstructed, and is read when
+       the top is placed or routed again. The top's is the macro's abstract for the chip.
+   * - Liberty
+     - LEVEL/LEVEL_ss.lib, _ff.lib, _tt.lib
+     - ``make abstract-LEVEL``
      - timing model at SS, FF and TT, one corner a session, from the functional SDC with propagated clocks and no
        driving cell on the inputs
    * - netlists
@@ -74,9 +73,10 @@ SPEF follows the netlist's names.
 
 Some views need care:
 
-- The flow writes no LEF and no Liberty of ``warta_ufd`` itself, because the abstract stage runs for the partition
-  only. Until it does, the chip times the macro from its netlist and SPEF with the partition's Liberty, as the top's
-  own sign-off does, and takes its outline and pins from the GDS or the top's final DEF.
+- No top build with a record has reached the top's abstract stage yet (runs/top-route-4.rst ends at global routing),
+  so there is no LEF or Liberty of ``warta_ufd`` to take. Until there is, the chip times the macro from its netlist
+  and SPEF with the partition's Liberty, as the top's own sign-off does, and takes its outline and pins from the GDS
+  or the top's final DEF.
 - The SRAM macros (``fakeregfile_128x64`` and ``fakeram7_256x32``, 80 in all) have no layout in the ASAP7 kit. The
   GDS keeps them as empty cells of those names, which must be replaced by real macro layouts before tape-out. Their
   timing views exist at the typical corner only, so every timing, power and IR figure that touches them is an
@@ -134,68 +134,20 @@ in chain order.
 Clocks and port budgets
 -----------------------
 
-``core_clk`` enters at the centre of the south edge and ``ring_clk`` at the south end of the west edge. The two
-are asynchronous. In shift mode both run at 10 ns.
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - pin
-     - period, functional / shift (ps)
-     - uncertainty, setup / hold (ps)
-   * - ``core_clk``
-     - south edge, M5
-     - 1,111 / 10,000
-     - 30 / 8
-   * - ``ring_clk``
-     - west edge, M4
-     - 10,000 / 10,000
-     - 30 / 8
+``core_clk`` (1.111 ns) enters at the centre of the south edge on M5 and ``ring_clk`` (10 ns) at the south end of
+the west edge on M4. The two are asynchronous, and in shift mode both run at 10 ns. The SDCs give each clock 30 ps
+of setup and 8 ps of hold uncertainty in either mode. The clock budgets and the arrivals measured on both levels are
+given in doc/clock_plan.rst.
 
 Every port delay in the SDCs counts from the clock arrival at the block's register nearest its mean register
 arrival (``at_mean_arrival``, which names that register's clock pin as ``-reference_pin``). The chip's registers
-on the links must therefore be balanced to that arrival, which is the latency below. The top's tree aims its own
-register groups at the partitions' mean register arrival, that is the partition clock pin plus the partition's
-register mean from its pin.
-
-.. list-table:: Clock arrival from the macro's clock pin, SS / FF (ps)
-   :header-rows: 1
-
-   * - quantity
-     - budget
-     - rebuilt top, global routes (runs/top-route-3.rst)
-     - previous build, routed and extracted
-   * - ``core_clk`` partition pins
-     - 245
-     - 238.3 to 248.3 / 146.0 to 158.4
-     - 245.3 to 424.6 / 173.5 to 348.8 (runs/reports/top_clocks.txt)
-   * - ``core_clk`` partition register mean from its pin
-     -
-     - 243.2 / 162.5
-     -
-   * - ``core_clk`` latency to balance to
-     -
-     - 481.5 to 491.5 / 308.5 to 320.9, the sum of the two rows above, not measured on a routed top
-     - top registers 490.8 / 521.1 / 575.9 at SS and 332.1 / 352.3 / 398.3 at FF, min / mean / max
-       (runs/reports/top_clocks.txt)
-   * - ``ring_clk`` partition pins
-     - 445
-     - 365.5 to 376.4 / 233.8 to 247.6
-     - 375.9 to 416.8 / 266.2 to 324.3 (runs/reports/top_clocks.txt)
-   * - ``ring_clk`` top registers, min / mean / max
-     -
-     - not measured
-     - 459.4 / 465.5 / 483.5 at SS, 305.9 / 309.3 / 325.6 at FF (runs/reports/top_clocks.txt)
-   * - flat insertion to the latest register
-     - 595
-     - 545.9 at SS for ``core_clk``, the latest pin plus the engine's latest register at 297.6
-     - 699.8 / 537.8 (runs/reports/top_clocks.txt)
-
-The partition's own register arrivals at SS are 239.2 / 267.8 / 297.6 ps on ``core_clk`` and 88.5 / 92.1 /
-121.3 ps on ``ring_clk`` (min / mean / max, runs/reports/engine_clocks.txt, with the SDC's driving cell on the
-clock port). The rebuilt top's register arrivals, its skew across the boundaries and its flat insertion are not
-measured yet. ``make clocks-warta_ufd`` and ``make clocks-flat`` give them once ``make gds-warta_ufd`` has run.
+on the links must therefore be balanced to that arrival. The top's tree aims its own register groups at the
+partitions' mean register arrival, that is the partition clock pin plus the partition's register mean from its
+pin. At the tree stage of runs/top-route-4.rst this comes to 467.4 to 473.0 ps at SS and 298.7 to 308.6 ps at FF
+(the pin arrivals plus the partition latency in doc/clock_plan.rst). These figures rest on global routes, and
+``make clocks-warta_ufd`` and ``make clocks-flat`` give the routed ones. The previous top build, routed and
+extracted, put its own registers at 490.8 / 521.1 / 575.9 ps at SS (min / mean / max) and its latest engine sink at
+699.8 ps against the flat 595 ps (runs/top-route-2.rst, runs/reports/top_clocks.txt).
 
 Port budgets
 ^^^^^^^^^^^^
@@ -312,7 +264,7 @@ Bump array
 The top's IR drop is computed with the macro fed from an area array of bumps, not from its whole M9 grid. The
 array is written from the top's final DEF into signoff/warta_ufd.power.toml by ``make power-sources``
 (scripts/bump_sources.py). The file in the repository was written from the die of commit ce52ab8, which the
-rebuilt top keeps, because its partition's die is unchanged (runs/reports/engine_targets.txt).
+top of runs/top-route-4.rst keeps, because the engine's die is unchanged (runs/reports/engine_targets.txt).
 
 .. list-table::
    :header-rows: 1
@@ -351,21 +303,21 @@ its last whole sign-off run and holds the sum to 3% of the supply.
      - 1
      - 0.51
      - 0.34
-     - runs/engine-route-3.rst, with typical SRAM power (estimate)
+     - the sign-off run of runs/engine-route-4.rst, with typical SRAM power (estimate)
    * - ``warta_ufd``
      - 2
      - not measured
      - not measured
      - the top's sign-off run in ``make signoff``, which could not count it on the previous build
-       (runs/reports/top_signoff.txt)
+       (runs/top-route-2.rst, runs/reports/top_signoff.txt)
    * - sum
      - 3
      - open
      - open
      - ``make ir-sum``, which fails until the top's report exists
 
-Power is estimated at 61.6 mW for one engine (runs/signoff.csv) and at 495.9 mW for the previous top build with
-its eight engines (runs/top-route-2.rst), both on typical SRAM views.
+Power is estimated at 61.6 mW for one engine (runs/engine-route-4.rst) and at 495.9 mW for the previous top build
+with its eight engines (runs/top-route-2.rst), both on typical SRAM views.
 
 Resets
 ------
@@ -416,22 +368,23 @@ repeaters only. Every chain holds flops of one clock, so no lockup latch is need
    * - 20e to 20e + 18 (e = 0 to 7)
      - engine core chains
      - ``core_clk``
-     - 247 or 248 on the engine build (runs/reports/engine_scan_shift.txt)
+     - 248 or 249 (runs/engine-route-4.rst, runs/reports/engine_scan_shift.txt)
    * - 20e + 19
      - engine ring chain
      - ``ring_clk``
-     - 187 (runs/reports/engine_scan_shift.txt)
+     - 187 (runs/engine-route-4.rst, runs/reports/engine_scan_shift.txt)
    * - 160 to 178
      - top core chains
      - ``core_clk``
-     - 256 on the previous top build (runs/reports/top_scan_shift.txt)
+     - 256 on the previous top build (runs/top-route-2.rst, runs/reports/top_scan_shift.txt)
    * - 179
      - top ring chain
      - ``ring_clk``
-     - 207 on the previous top build (runs/reports/top_scan_shift.txt)
+     - 207 on the previous top build (runs/top-route-2.rst, runs/reports/top_scan_shift.txt)
 
-The longest chain is 256 flops against the 300 allowed, and the previous top build held 44,527 scan flops. On
-the rebuilt top the chain lengths are not measured yet, and ``make scan-shift-warta_ufd`` gives them.
+The longest chain of the previous top build is 256 flops against the 300 allowed, and that build held 44,527
+scan flops. On the rebuilt top the chain lengths are not measured yet, and ``make scan-shift-warta_ufd`` gives
+them.
 
 In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. Every clock gate takes ``scan_en`` as its
 test enable and stays open. Each chain shifts on the rising edge of its own clock, and the two clocks may run in
@@ -439,8 +392,7 @@ any phase (the scan-shift simulation puts ``ring_clk`` a quarter period behind `
 drives the next SI from its inverting output, so a chain with an odd number of flops delivers its data inverted.
 The scan-shift simulation (``make scan-shift-ufd_engine`` and ``make scan-shift-warta_ufd``, tb/scan/) shifts a
 pattern through every chain of the final netlist and checks its length and inversion. All 20 chains of the engine
-build pass (runs/reports/engine_scan_shift.txt), and all 180 of the previous top build
-(runs/reports/top_scan_shift.txt).
+pass (runs/engine-route-4.rst), and all 180 of the previous top build (runs/top-route-2.rst).
 
 A shift leaves every register at an arbitrary value, so both domains are reset before functional use, in the
 order given above. The bench's ``scan_reset`` test lowers ``core_rst_n`` while ``scan_en`` is still high. The
@@ -459,28 +411,25 @@ Known limits
 
 signoff/pending lists every open miss with its figure. For the chip these matter:
 
-- The engine's sign-off run fails on shift-mode hold, -9.8 ps at FF on 65 input paths (runs/engine-route-3.rst).
-  The engine's functional SDC now gives every input 0 ps of minimum delay, so the next build repairs hold against
-  it, but no run record has it yet.
-- The engine's SRAM clock pins land 10.3 ps (SS) and 3.9 ps (FF) behind its register mean
-  (runs/reports/engine_clocks.txt), which failed the clock report's range of 0 to 60 ps. The flow now aims the
-  lead between -15 and 60 ps and the report accepts -35 to 60 ps, but no build has a record with them. Setup into
-  and out of the SRAMs is met.
-- The rebuilt top has reached global routing only, with +4.4 ps of setup and -2.8 ps of hold at FF
-  (runs/top-route-3.rst). Its detailed routing, extraction, sign-off run, flat timing, IR drop and clock reports
-  are still to come. Until then the previous build's misses stand: hold -72.3 ps at FF into the north partitions,
-  591 pins over the slew limit, flat setup -62.7 ps at SS and flat hold -66.7 ps at FF, and 98 routing markers,
-  68 DRC markers and one short to VDD at the south row's pin edge (runs/top-route-2.rst,
+- The engine meets setup by 1.11 ps at SS and hold by 2.69 ps at FF (runs/engine-route-4.rst). That leaves no
+  margin for flat timing, where a block's paths read a few ps worse than alone.
+- The engine's SRAM clock pins land 33.0 ps (SS) and 18.4 ps (FF) behind its register mean, inside the clock
+  report's -35 to 60 ps but close to its lower bound (runs/engine-route-4.rst, doc/clock_plan.rst).
+- The rebuilt top has reached global routing only, with +3.2 ps of setup at SS, +1.7 ps of hold at FF and no
+  overflow after repair (runs/top-route-4.rst). Its detailed routing, extraction, sign-off run, flat timing, IR drop
+  and clock reports are still to come. Until then the previous top build's misses stand: hold -72.3 ps at FF into
+  the north partitions, 591 pins over the slew limit, flat setup -62.7 ps at SS and flat hold -66.7 ps at FF, and 98
+  routing markers, 68 DRC markers and one short to VDD at the south row's pin edge (runs/top-route-2.rst,
   runs/reports/top_flat_timing.txt).
 - Gate-level simulation of the previous top build stopped at 1 ns in every run, on the find unit's window
   assertion (runs/top-route-2.rst). The assertion now waits for a first reset, and that change has not been
   simulated at the gate level of the top yet.
-- On the previous build the flat port paths missed setup by 16.6 ps at SS (runs/reports/top_flat_timing.txt). The
-  port stages are aimed at the partitions' mean arrival, which leaves the ``edge_*`` outputs less margin (review
-  case U5, doc/design_review.rst).
-- The expansion rate on a long list is 0.677 against one expansion a cycle with the current RTL, and the workload
-  averages 380 cycles a window against at most 800 (runs/expansion-rate-2.rst). The engine build above, of the
-  earlier RTL, gave 0.397 and 415 cycles (runs/expansion-rate-1.rst, runs/signoff.csv).
-- The SRAM views are typical only and their GDS cells are empty, and the flow writes no LEF or Liberty of the top.
+- On the previous top build the flat port paths missed setup by 16.6 ps at SS (runs/top-route-2.rst,
+  runs/reports/top_flat_timing.txt). The port stages are aimed at the partitions' mean arrival, which leaves the
+  ``edge_*`` outputs less margin (review case U5, doc/design_review.rst).
+- The expansion rate on a long list is 0.677 against one expansion a cycle (runs/expansion-rate-2.rst). On the
+  workload the engine of runs/engine-route-4.rst averages 0.387 expansions a cycle and 380 cycles a window against
+  at most 800.
+- The SRAM views are typical only and their GDS cells are empty.
 - The reset simulation (``make reset-sim``) covers power-on reset only, on the RTL as Yosys elaborates it.
 - Review cases U1 to U7, T1 and T6 of doc/design_review.rst are open, each with the run that will judge it.
