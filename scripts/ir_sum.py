@@ -14,7 +14,8 @@ def worst_drops(report_path):
     check = report.get("checks", {}).get("ir")
     if not isinstance(check, dict):
         raise ValueError(f"{report_path}: no ir check in the report")
-    if check.get("status") not in ("pass", "fail"):
+    # "open" is a failing check that a pending row covers: it ran and its drops stand in its items.
+    if check.get("status") not in ("pass", "fail", "open"):
         raise ValueError(f"{report_path}: the ir check did not run ({check.get('status')})")
     drops = {}
     for item in check.get("items", []):
