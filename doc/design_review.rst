@@ -85,7 +85,7 @@ balance per corner) against the requirements, doc/plan.rst and doc/clock_plan.rs
      - the reference model's graph self-test
    * - T1. Partition outputs into the south row's link stages miss hold at FF before repair (38 endpoints, worst -3.4 ps at ``u_engine2/edge_data[102]``), because the partitions' tree and the top's tree part at the clock pin and the 5% derate on about 300 ps of unshared clock path costs about 30 ps
      - serious
-     - Open: each link stage now hangs on its partition's column node (U2), which shares 174.5 of about 480 ps of clock path; hold cells at the tree stage fell from 684 to 301 (runs/top-route-3.rst).
+     - Closed on the routed top of runs/top-route-4.rst: flat hold from the partitions into the top is +7.0 ps at FF (runs/reports/flat_timing_func_FF.txt), with each link stage on its partition's column node (U2).
      - flat timing at FF on the routed top; the top's sign-off run
    * - T2. A link stage's skid and output registers miss hold at FF before repair (58 endpoints in ``g_link[1].u_edge_link``, worst -4.8 ps), because the stage's two clock gates hang on opposite halves of the top's tree
      - serious
@@ -105,7 +105,7 @@ balance per corner) against the requirements, doc/plan.rst and doc/clock_plan.rs
      - ``make clocks-ufd_engine`` at FF
    * - T6. The arrivals report counts both clock pins of every partition under each clock
      - minor
-     - Open in ``report_clock_arrivals``. doc/clock_plan.rst takes the partition pins per clock from the clock report.
+     - Closed in our own report: ``make clocks-warta_ufd`` lists each partition clock pin's arrival under its own clock (runs/reports/top_clocks.txt); ``report_clock_arrivals`` is no longer read for it.
      - ``make clocks-warta_ufd``
    * - T7. The link stages' ungated handshake flops sit under taps aimed at the partitions' mean, not at their own partition
      - minor
@@ -117,11 +117,11 @@ balance per corner) against the requirements, doc/plan.rst and doc/clock_plan.rs
      - the top's routing
    * - U1. The balance rests on global routes, and in the previous build detailed routing made the north pins about 100 ps later than their global routes; if the north wire detours again in detailed routing, crossing skew reaches about 123 ps
      - serious
-     - Open: the north wires now have M7 in their guides. Routing the clock nets in detail first and balancing on their extraction is the fallback if the routed build shows the gap.
+     - Confirmed on the routed top of runs/top-route-4.rst: after detailed routing the core_clk partition pins lie at 210.2 to 250.7 ps at SS against 235.2 to 240.8 ps on the global routes they were balanced on, and the top's registers skew by 90.9 ps. Open: route the clock nets in detail before the balance and balance on their extraction.
      - clock report and flat timing on the routed top (runs/top-route-3.rst)
    * - U2. The top's trees and the partitions' tree share only the pin buffer, so the 5% derate falls on about 390 ps of unshared path on every boundary path (about 39 ps of setup at SS, 25 ps of hold at FF)
      - serious
-     - Open: hang each link stage's gates and tap on the column node that feeds its own partition's leaf, with the delay chain below that point.
+     - Done in the flow (each link stage on its partition's column node). On the routed top, flat hold across the boundary is met both ways at FF (+7.0 ps engine to top, +57.6 ps top to engine); flat setup from the top into the partitions misses by 49.9 ps at SS for another cause, the top's weak drivers on partition inputs (runs/top-route-4.rst).
      - the top's sign-off run and flat timing at SS and FF
    * - U3. The partition's SS latency comes from the views with a driving cell on the clock port and its FF latency from the netlist without one, so the corner ratio the balance uses is partly an artifact
      - minor
@@ -137,9 +137,9 @@ balance per corner) against the requirements, doc/plan.rst and doc/clock_plan.rs
      - ``edge_*`` output paths in the top's sign-off run
    * - U6. ``ring_clk`` pins arrive over the 245 ps pin budget of doc/plan.rst, which was stated for every partition pin
      - minor
-     - The ring clock has its own budgets since 30cd7cb: 150 ps inside a partition (the engine's ring tree reached 121.3 ps) and 445 ps to the partition pins, with the ring's flat insertion checked against 595 ps by ``make clocks-flat``. Open until the routed top's clock reports run.
+     - Closed: the ring clock has its own budgets since 30cd7cb (150 ps inside a partition, 445 ps to the pins); the routed top's ring pins lie at 351.4 to 379.2 ps at SS (``make clocks-warta_ufd``, runs/reports/top_clocks.txt).
      - ``make clocks-warta_ufd``
    * - U7. Shift-mode hold between top groups is not reported by the tree stage, though chains are stitched before the groups exist
      - minor
-     - Open: report shift-mode hold at FF after the tree and order chains by group.
+     - The top's sign-off run times shift mode at FF on the routed top: one endpoint misses by 0.46 ps, the same one as in the functional mode (runs/reports/top_signoff.txt); chains are not yet ordered by group.
      - the top's sign-off run in shift mode; hold cells against 8% of area
