@@ -231,3 +231,13 @@ stood that hour; their records say which RTL they read.
      - 0
      - 0
      - 5,277
+   * - top-route-4
+     - 1d5a3e3 (stages from ecb0f62), on engine-route-4's engine
+     - warta_ufd
+     - GDS, whole sign-off run, flat timing and clock reports
+     - +17.7 (top, extracted); -49.9 flat
+     - 0 (top); -2,003 flat
+     - -0.46 (FF, top); -10.9 flat
+     - 0
+     - 104 router markers; DRC judged rules pass
+     - 3,958

@@ -74,3 +74,79 @@ sees only the functional budgets::
     FF     hold        -3.35      -3.35        1
 
 The final stage and the GDS followed (195 s and 17 s).
+
+Sign-off run and own checks
+---------------------------
+
+``signoff run signoff/warta_ufd.toml`` on this build (28 minutes, runs/reports/top_signoff.txt)::
+
+    SIGNOFF FAIL warta_ufd (not signed off): 19 passed; failed: grid, drc, electrical, levels, record;
+      open: gatesim, routing, ir, lvs, slack, clocks
+
+Grid, DRC and levels failed only on pending rows with nothing left under them (the top's clock cells' supply pins,
+the strap-end DRC markers of the previous build and the engine's own sign-off), and record on the figures of the
+previous build; the rows are removed and the figures recorded. What remains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - previous build (runs/top-route-2.rst)
+     - this build
+   * - setup at SS / hold at FF, extracted (ps)
+     - +18.1 / -72.3 (68 endpoints)
+     - +17.7 / -0.46 (1 endpoint)
+   * - slew over 320 ps at SS
+     - 591 pins, worst 565 ps
+     - 102 pins, worst 427.6 ps
+   * - capacitance
+     - 95.8 fF on one pin against 92.2
+     - met
+   * - clock slew at TT (at most 60 ps)
+     - 70.2 ps, 18 pins
+     - 102.3 ps, 25 link-stage clock pins
+   * - routing and LVS
+     - 98 markers, one short at the south strap ends
+     - 104 markers and 11 shorts at the east edges (ring pins)
+   * - DRC, judged rules
+     - 68 markers
+     - met
+   * - IR drop VDD / VSS (limit 2%)
+     - not measured
+     - 8.71% / 10.28% at ``u_engine5``
+   * - gate-level simulation
+     - stopped at 1 ns
+     - 23 of 24 items; ``scan_reset`` fails on every seed
+
+Own checks on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing`` (runs/reports/flat_timing_*.txt)
+     - func SS setup -49.9 ps (70 top-to-engine paths; inside an engine +1.1 ps), func FF hold -10.9 ps (37 port
+       paths from ``edge_ready``), shift SS met, shift FF hold -2.8 ps (one port path); the previous build missed
+       by -62.7 ps and -66.7 ps
+   * - ``make clocks-flat`` (runs/reports/top_clocks_flat.txt)
+     - flat insertion 548.6 ps at SS to the partitions (was 699.8), 537.4 ps to the top's flops, 466.5 ps on
+       ring_clk; crossing skew 130.8 ps at SS (was 259.7) and 96.1 ps at FF
+   * - ``make clocks-warta_ufd`` (runs/reports/top_clocks.txt)
+     - core_clk partition pins 210.2 to 250.7 ps at SS, over the 245 ps pin budget by 5.7 ps; the top's register
+       skew 90.9 ps at SS and 85.8 ps at FF against 80; ring_clk pins 351.4 to 379.2 ps within 445
+   * - ``make scan-shift-warta_ufd``, ``make reset-sim``, ``make targets-warta_ufd``, ``make views-check``
+     - pass (180 chains; runs/reports/top_scan_shift.txt, runs/reports/top_targets.txt)
+   * - ``make ir-sum``
+     - 9.22% (VDD) and 10.62% (VSS) against 3%
+
+The top-to-engine setup miss in flat timing comes from the top's drivers of the partitions' inputs: the worst path
+leaves ``g_link[7].u_syn_link.out_data[123]`` through ``place7150`` (BUFx2, 116 ps) into the partition, whose first
+cell there (the hold buffer ``hold5949``) then takes 129 ps on the slow edge. The engine's budget assumes a BUFx4
+driver, and the partition's view has scalar arcs that ignore the input slew, so the top's own timing and sign-off
+run read this path as met. The clock pins spread further after detailed routing than on the global routes the
+balance used (review case U1), which sets the pin budget miss and the top's register skew.
+
+Not run on this build: the correlation table of the views against flat timing went into the hand-off notes only
+as far as ``make correlation`` had produced it when this record was written, and no fix of the items above was
+tried; each needs a new top build from its grid or tree stage.
