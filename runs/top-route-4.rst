@@ -147,6 +147,10 @@ driver, and the partition's view has scalar arcs that ignore the input slew, so 
 run read this path as met. The clock pins spread further after detailed routing than on the global routes the
 balance used (review case U1), which sets the pin budget miss and the top's register skew.
 
+The IR drop is not yet explained: ``make power-sources`` gives the committed bump file again from this build's
+final DEF, and the top's grid joins ``u_engine5``'s M6 straps with 528 M6-M7 via arrays, so the supply points and
+the joint to the partition are in place; the top's M7 to M9 straps over the partitions are the next thing to measure.
+
 Not run on this build: the correlation table of the views against flat timing went into the hand-off notes only
 as far as ``make correlation`` had produced it when this record was written, and no fix of the items above was
 tried; each needs a new top build from its grid or tree stage.

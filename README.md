@@ -110,8 +110,9 @@ Open (signoff/pending lists every miss with its figure):
   Resets); with the other order a four-state simulation keeps the flags unknown after their first error.
 - The reset simulation runs on the RTL as Yosys elaborates it, because Icarus 13 cannot parse the RTL's unpacked
   array parameters, enum casts and some packed-array selects; it covers power-on reset only.
-- Top IR drop 8.71% (VDD) and 10.28% (VSS) against 2%, worst inside `u_engine5`; the bump points of
-  signoff/warta_ufd.power.toml were written from the previous build's final DEF, and the cause is not yet found.
+- Top IR drop 8.71% (VDD) and 10.28% (VSS) against 2%, worst inside `u_engine5`. The bump points of
+  signoff/warta_ufd.power.toml match the current final DEF, and the top joins each partition's M6 grid with several
+  hundred M6-M7 via arrays; the cause, in the top's M7 to M9 grid over the partitions, is not yet found.
 - Top gate-level test `scan_reset` fails on the final netlist with every seed (`syn_ready` high 1,904 core cycles
   after the core reset is released, after a scan shift); the other 23 gate-level items pass. Not yet diagnosed.
 - Top clock slew at TT: 102.3 ps on 25 link-stage clock pins against 60 ps.
