@@ -256,9 +256,13 @@ register mean runs 24.2 ps later than the views' latency at SS (256.4 against 23
 Top figures
 -----------
 
-The top of runs/top-route-4.rst, built on that engine, has been judged at its tree stage and at global routing.
-The routed top's clock reports (``make clocks-warta_ufd`` and ``make clocks-flat``) are not yet in this document,
-so its flat insertion delay, crossing skew and routed pin arrivals are open (U1).
+The top of runs/top-route-4.rst, built on that engine, is routed to GDS. On the routed top the flat insertion delay
+is 548.6 ps at SS to the partitions' flops and SRAM pins (378.6 ps at FF), 537.4 ps to the top's own flops and
+466.5 ps on ``ring_clk``, all within 595 ps. The crossing skew is 130.8 ps at SS and 96.1 ps at FF against 100,
+worst from the link stage's ``in_ready`` gate, whose clock pin slews 102 ps at TT. The ``core_clk`` partition pins
+reach 250.7 ps, 5.7 ps over their 245 ps budget, and the top's own registers skew by 90.9 ps at SS against 80
+(runs/reports/top_clocks.txt and top_clocks_flat.txt). The tree stage's figures follow, then the routed ones per
+partition.
 
 .. list-table:: Top clock figures at the tree stage (ps)
    :header-rows: 1
@@ -303,10 +307,10 @@ difference in scaling described under Balance (U4).
    * - global routing overflow
      - 0
 
-The routed clock reports print only the spread over the eight partitions (the pins in ``make clocks-warta_ufd``, the
-engine means in ``make clocks-flat``), so each row is to be read per pin in the same sessions. The top's arrivals
-report (``report_clock_arrivals``) cannot stand in for them, because it counts both clock pins of each partition
-under each clock (T6). Until then only the tree stage's spread above is known.
+The pins come from ``make clocks-warta_ufd`` on the routed top, which lists every partition clock pin under its own
+clock, and the register means from ``make clocks-flat`` (runs/reports/top_clocks.txt and top_clocks_flat.txt, both
+on the build of runs/top-route-4.rst). After detailed routing the pins spread over 40.5 ps at SS, against 5.6 ps on
+the global routes that the balance used (U1).
 
 .. list-table:: Clock arrival per partition, routed top (ps)
    :header-rows: 1
@@ -319,52 +323,52 @@ under each clock (T6). Until then only the tree stage's spread above is known.
      - register mean, FF
    * - ``u_engine0``
      - south
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 220.1
+     - 155.5
+     - 454.7
+     - 311.0
    * - ``u_engine1``
      - south
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 245.7
+     - 178.0
+     - 480.2
+     - 333.5
    * - ``u_engine2``
      - south
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 224.8
+     - 158.2
+     - 459.3
+     - 313.7
    * - ``u_engine3``
      - south
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 211.7
+     - 147.0
+     - 446.0
+     - 302.3
    * - ``u_engine4``
      - north
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 218.3
+     - 158.7
+     - 453.4
+     - 314.5
    * - ``u_engine5``
      - north
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 250.7
+     - 186.7
+     - 485.0
+     - 342.0
    * - ``u_engine6``
      - north
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 223.5
+     - 161.4
+     - 457.9
+     - 316.7
    * - ``u_engine7``
      - north
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 210.2
+     - 150.5
+     - 445.4
+     - 306.3
 
 Open points
 -----------
