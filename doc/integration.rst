@@ -2,7 +2,7 @@ Chip integration notes
 ======================
 
 The chip takes Warta-UFD as one hard macro, ``warta_ufd``, of 620.514 x 285.660 um (177,256 um2,
-runs/top-route-2.rst, runs/reports/top_targets.txt). The macro holds the eight ``ufd_engine`` partitions in two rows
+runs/top-route-4.rst, runs/reports/top_targets.txt). The macro holds the eight ``ufd_engine`` partitions in two rows
 over a 36 um strip along its south edge, and the strip holds every top register. The chip sees two clocks, two
 reset pins, the syndrome and grown-edge links on the south edge, and the register ring and the scan ports on the
 west edge. The north and east edges carry no pins. Signals use M2 to M7 inside the macro, and M8 and M9 carry its
@@ -11,11 +11,12 @@ notes cover what the chip needs around them.
 
 The macro is not signed off yet. Its figures below come from two builds, and each names its run record:
 
-- the engine of the current RTL (runs/engine-route-4.rst), routed, extracted and passed by a whole sign-off run,
-- the top rebuilt on that engine (runs/top-route-4.rst), whose record reaches global routing.
+- the engine of the current RTL (runs/engine-route-4.rst), routed, extracted and passed by a whole sign-off run
+  (SIGNOFF PASS),
+- the top built on that engine (runs/top-route-4.rst), routed to GDS and extracted, whose sign-off run fails on the
+  items listed in signoff/pending (runs/reports/top_signoff.txt).
 
-Where the rebuilt top has no figure yet, we give the previous top build (commit ce52ab8, runs/top-route-2.rst) and
-say so. That build ran on an engine of the earlier RTL.
+Where the routed top has no figure for something, we say so.
 
 Hand-off views
 --------------
@@ -73,10 +74,11 @@ SPEF follows the netlist's names.
 
 Some views need care:
 
-- No top build with a record has reached the top's abstract stage yet (runs/top-route-4.rst ends at global routing),
-  so there is no LEF or Liberty of ``warta_ufd`` to take. Until there is, the chip times the macro from its netlist
-  and SPEF with the partition's Liberty, as the top's own sign-off does, and takes its outline and pins from the GDS
-  or the top's final DEF.
+- The build of runs/top-route-4.rst made the top's LEF and Liberty (``make abstract-warta_ufd``), but that top is
+  not signed off, so the chip should not take them yet. Until it is, the chip times the macro from its netlist and
+  SPEF with the partition's Liberty, as the top's own sign-off does, and takes its outline and pins from the GDS or
+  the top's final DEF. Note that the partition's Liberty reads the top-to-engine paths optimistically (see Timing
+  with the views).
 - The SRAM macros (``fakeregfile_128x64`` and ``fakeram7_256x32``, 80 in all) have no layout in the ASAP7 kit. The
   GDS keeps them as empty cells of those names, which must be replaced by real macro layouts before tape-out. Their
   timing views exist at the typical corner only, so every timing, power and IR figure that touches them is an
@@ -143,11 +145,10 @@ Every port delay in the SDCs counts from the clock arrival at the block's regist
 arrival (``at_mean_arrival``, which names that register's clock pin as ``-reference_pin``). The chip's registers
 on the links must therefore be balanced to that arrival. The top's tree aims its own register groups at the
 partitions' mean register arrival, that is the partition clock pin plus the partition's register mean from its
-pin. At the tree stage of runs/top-route-4.rst this comes to 467.4 to 473.0 ps at SS and 298.7 to 308.6 ps at FF
-(the pin arrivals plus the partition latency in doc/clock_plan.rst). These figures rest on global routes, and
-``make clocks-warta_ufd`` and ``make clocks-flat`` give the routed ones. The previous top build, routed and
-extracted, put its own registers at 490.8 / 521.1 / 575.9 ps at SS (min / mean / max) and its latest engine sink at
-699.8 ps against the flat 595 ps (runs/top-route-2.rst, runs/reports/top_clocks.txt).
+pin. On the routed top of runs/top-route-4.rst the partitions' register means come to 445.4 to 485.0 ps at SS and
+302.3 to 342.0 ps at FF, the top's own registers sit at 446.5 / 481.3 / 537.4 ps at SS (min / mean / max), and the
+latest engine sink is at 548.6 ps against the flat 595 ps (runs/reports/top_clocks_flat.txt). The partitions' clock
+pins spread from 210.2 to 250.7 ps at SS, 5.7 ps over the 245 ps pin budget (runs/reports/top_clocks.txt).
 
 Port budgets
 ^^^^^^^^^^^^
@@ -227,6 +228,130 @@ The reset pins carry the same constraints in both modes. Every path between the 
 of a two-flop synchronizer and is bounded at 1,000 ps with no hold check, in both modes. Cell and net delays carry
 a 5% derate, and the SRAM cells 10%.
 
+Timing with the views
+---------------------
+
+The top's own timing and its sign-off run see each partition through its Liberty view. ``make correlation``
+(runs/reports/correlation.txt) compares the worst slack of each path class in that session with flat timing of
+both levels' netlists and SPEF on the routed top of runs/top-route-4.rst. The difference is the views' slack minus
+the flat slack, so a positive difference is optimism of the views.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - class
+     - corner
+     - check
+     - views (ps)
+     - flat (ps)
+     - difference (ps)
+   * - top to engine
+     - SS
+     - setup
+     - 47.1
+     - -49.9
+     - +97.0
+   * - top to engine
+     - SS
+     - hold
+     - 136.6
+     - 125.1
+     - +11.5
+   * - top to engine
+     - FF
+     - setup
+     - 496.1
+     - 447.8
+     - +48.3
+   * - top to engine
+     - FF
+     - hold
+     - 50.1
+     - 57.6
+     - -7.5
+   * - engine to top
+     - SS
+     - setup
+     - 193.9
+     - 190.3
+     - +3.6
+   * - engine to top
+     - SS
+     - hold
+     - 54.2
+     - 41.8
+     - +12.4
+   * - engine to top
+     - FF
+     - setup
+     - 526.8
+     - 525.2
+     - +1.6
+   * - engine to top
+     - FF
+     - hold
+     - 13.6
+     - 7.0
+     - +6.6
+   * - between engines
+     - SS
+     - setup
+     - 8,429.4
+     - 8,310.8
+     - +118.6
+   * - between engines
+     - SS
+     - hold
+     - 163.6
+     - 160.2
+     - +3.4
+   * - between engines
+     - FF
+     - setup
+     - 9,031.3
+     - 8,958.0
+     - +73.3
+   * - between engines
+     - FF
+     - hold
+     - 54.4
+     - 51.0
+     - +3.4
+   * - port paths
+     - SS
+     - setup
+     - 76.1
+     - 94.0
+     - -17.9
+   * - port paths
+     - SS
+     - hold
+     - 16.3
+     - -1.8
+     - +18.1
+   * - port paths
+     - FF
+     - setup
+     - 250.0
+     - 261.8
+     - -11.8
+   * - port paths
+     - FF
+     - hold
+     - 2.2
+     - -10.9
+     - +13.1
+
+Paths inside the top agree exactly in every row (setup +17.7 ps at SS, hold -0.5 ps at FF).
+
+Top-to-engine setup at SS reads 97 ps better with the views, because the partition's Liberty arcs are scalar and
+ignore the input slew that the top's BUFx2 drivers give on long wires. The worst path leaves
+``g_link[7].u_syn_link.out_data[123]`` through ``place7150`` (BUFx2, 116 ps), and the partition's first cell on it
+(``hold5949``) then takes 129 ps on the slow edge (runs/top-route-4.rst). Port paths differ by up to 18 ps because
+the flat session counts the port budgets from the mean of every register, the partitions' included, while the
+top's session counts them from the top's registers. The between-engines paths run on ``ring_clk`` with more than
+8 ns of slack, so their larger difference costs nothing.
+
 Supply
 ------
 
@@ -263,8 +388,8 @@ Bump array
 
 The top's IR drop is computed with the macro fed from an area array of bumps, not from its whole M9 grid. The
 array is written from the top's final DEF into signoff/warta_ufd.power.toml by ``make power-sources``
-(scripts/bump_sources.py). The file in the repository was written from the die of commit ce52ab8, which the
-top of runs/top-route-4.rst keeps, because the engine's die is unchanged (runs/reports/engine_targets.txt).
+(scripts/bump_sources.py). On the final DEF of runs/top-route-4.rst it writes the file in the repository again
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -306,18 +431,18 @@ its last whole sign-off run and holds the sum to 3% of the supply.
      - the sign-off run of runs/engine-route-4.rst, with typical SRAM power (estimate)
    * - ``warta_ufd``
      - 2
-     - not measured
-     - not measured
-     - the top's sign-off run in ``make signoff``, which could not count it on the previous build
-       (runs/top-route-2.rst, runs/reports/top_signoff.txt)
+     - 8.71
+     - 10.28
+     - the sign-off run of runs/top-route-4.rst, worst inside ``u_engine5`` (runs/reports/top_signoff.txt)
    * - sum
      - 3
-     - open
-     - open
-     - ``make ir-sum``, which fails until the top's report exists
+     - 9.22
+     - 10.62
+     - ``make ir-sum``, which fails
 
-Power is estimated at 61.6 mW for one engine (runs/engine-route-4.rst) and at 495.9 mW for the previous top build
-with its eight engines (runs/top-route-2.rst), both on typical SRAM views.
+The top's drop is not explained yet (see Known limits). Power is estimated at 61.6 mW for one engine
+(runs/engine-route-4.rst) and at 496.2 mW for the routed top with its eight engines (runs/top-route-4.rst,
+runs/signoff.csv), both on typical SRAM views.
 
 Resets
 ------
@@ -376,15 +501,15 @@ repeaters only. Every chain holds flops of one clock, so no lockup latch is need
    * - 160 to 178
      - top core chains
      - ``core_clk``
-     - 256 on the previous top build (runs/top-route-2.rst, runs/reports/top_scan_shift.txt)
+     - 256 (runs/reports/top_scan_shift.txt and the run's log)
    * - 179
      - top ring chain
      - ``ring_clk``
-     - 207 on the previous top build (runs/top-route-2.rst, runs/reports/top_scan_shift.txt)
+     - 207 (the same run)
 
-The longest chain of the previous top build is 256 flops against the 300 allowed, and that build held 44,527
-scan flops. On the rebuilt top the chain lengths are not measured yet, and ``make scan-shift-warta_ufd`` gives
-them.
+The routed top holds 44,311 scan flops on its 180 chains, with none broken and none off a chain
+(runs/top-route-4.rst, runs/reports/top_scan_shift.txt), and the longest chain has 256 flops against the 300
+allowed.
 
 In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. Every clock gate takes ``scan_en`` as its
 test enable and stays open. Each chain shifts on the rising edge of its own clock, and the two clocks may run in
@@ -392,7 +517,7 @@ any phase (the scan-shift simulation puts ``ring_clk`` a quarter period behind `
 drives the next SI from its inverting output, so a chain with an odd number of flops delivers its data inverted.
 The scan-shift simulation (``make scan-shift-ufd_engine`` and ``make scan-shift-warta_ufd``, tb/scan/) shifts a
 pattern through every chain of the final netlist and checks its length and inversion. All 20 chains of the engine
-pass (runs/engine-route-4.rst), and all 180 of the previous top build (runs/top-route-2.rst).
+pass (runs/engine-route-4.rst), and all 180 of the routed top (runs/top-route-4.rst).
 
 A shift leaves every register at an arbitrary value, so both domains are reset before functional use, in the
 order given above. The bench's ``scan_reset`` test lowers ``core_rst_n`` while ``scan_en`` is still high. The
@@ -411,25 +536,37 @@ Known limits
 
 signoff/pending lists every open miss with its figure. For the chip these matter:
 
-- The engine meets setup by 1.11 ps at SS and hold by 2.69 ps at FF (runs/engine-route-4.rst). That leaves no
-  margin for flat timing, where a block's paths read a few ps worse than alone.
-- The engine's SRAM clock pins land 33.0 ps (SS) and 18.4 ps (FF) behind its register mean, inside the clock
-  report's -35 to 60 ps but close to its lower bound (runs/engine-route-4.rst, doc/clock_plan.rst).
-- The rebuilt top has reached global routing only, with +3.2 ps of setup at SS, +1.7 ps of hold at FF and no
-  overflow after repair (runs/top-route-4.rst). Its detailed routing, extraction, sign-off run, flat timing, IR drop
-  and clock reports are still to come. Until then the previous top build's misses stand: hold -72.3 ps at FF into
-  the north partitions, 591 pins over the slew limit, flat setup -62.7 ps at SS and flat hold -66.7 ps at FF, and 98
-  routing markers, 68 DRC markers and one short to VDD at the south row's pin edge (runs/top-route-2.rst,
-  runs/reports/top_flat_timing.txt).
-- Gate-level simulation of the previous top build stopped at 1 ns in every run, on the find unit's window
-  assertion (runs/top-route-2.rst). The assertion now waits for a first reset, and that change has not been
-  simulated at the gate level of the top yet.
-- On the previous top build the flat port paths missed setup by 16.6 ps at SS (runs/top-route-2.rst,
-  runs/reports/top_flat_timing.txt). The port stages are aimed at the partitions' mean arrival, which leaves the
-  ``edge_*`` outputs less margin (review case U5, doc/design_review.rst).
-- The expansion rate on a long list is 0.677 against one expansion a cycle (runs/expansion-rate-2.rst). On the
-  workload the engine of runs/engine-route-4.rst averages 0.387 expansions a cycle and 380 cycles a window against
-  at most 800.
-- The SRAM views are typical only and their GDS cells are empty.
+- Detailed routing of the top leaves 104 markers, shorts on M2 to M6 and 11 LVS shorts of ring nets, every one at
+  the east edges of ``u_engine0`` to ``u_engine2`` and ``u_engine4`` to ``u_engine6``, where the ring's output pins
+  lie on M4. The partitions' macro grid keeps its 1.08 um halo on the south and north edges only, so the top's
+  straps reach these edges. The same halo on all four edges restarts the top from its grid stage
+  (runs/top-route-4.rst).
+- The top misses hold by 0.46 ps at FF on one endpoint into ``u_edge_port.skid_data[65]``, in both modes. The ECO
+  stage's hold swaps took it from -4.71 ps and found no slower flavour left on the path.
+- The ECO stage repairs hold in the functional mode with the scan enable free. The shift mode's own budgets count
+  from a different register mean (clock gates open), which the stage does not see.
+- 102 pins of the top are over the 320 ps slew limit at SS, worst 427.6 ps at ``_19941_/Y``. The repair runs
+  against estimated wires, and the routed wires are longer.
+- Flat timing misses setup by 49.9 ps at SS on 70 paths from the north link stages into the partitions, which
+  neither level's own timing sees (see Timing with the views). It misses hold by 10.9 ps at FF on 37 port paths
+  from ``edge_ready`` and by 0.5 ps inside the top, and by 2.8 ps on one port path in shift mode
+  (runs/reports/flat_timing_*.txt).
+- After detailed routing the ``core_clk`` partition pins spread from 210.2 to 250.7 ps at SS, wider than on the
+  global routes the tree was balanced on, so the latest is 5.7 ps over the 245 ps pin budget. The top's registers
+  skew by 90.9 ps at SS and 85.8 ps at FF against 80 (runs/reports/top_clocks.txt).
+- The crossing skew is 130.8 ps at SS against 100 (96.1 ps at FF), from the ``g_link[0].u_edge_link.in_ready``
+  clock gate, whose clock pin slews 102.3 ps at TT. 25 link-stage clock pins are over the 60 ps clock slew limit at
+  TT (runs/reports/top_clocks_flat.txt, runs/reports/top_signoff.txt).
+- The top's IR drop is 8.71% (VDD) and 10.28% (VSS) against 2%, worst inside ``u_engine5``. The bump points match
+  the final DEF and the top joins the partitions' M6 grid, so the cause lies in the top's M7 to M9 grid over the
+  partitions and is not yet found.
+- The gate-level test ``scan_reset`` fails on the top's final netlist with every seed (``syn_ready`` is high 1,904
+  core cycles after the core reset is released, after a scan shift). The other 23 gate-level items pass, and the
+  failure is not yet diagnosed.
+- The expansion rate on a long list is 0.677 against one expansion a cycle, after three attempts
+  (runs/expansion-rate-1.rst, runs/expansion-rate-2.rst), and the bank read ports limit it now. On the workload the
+  engine averages 0.387 expansions a cycle and 380 cycles a window against at most 800.
+- Each engine's flag-clear toggle is reset only when ``core_rst_n`` is released after ``ring_rst_n`` (see Resets).
 - The reset simulation (``make reset-sim``) covers power-on reset only, on the RTL as Yosys elaborates it.
-- Review cases U1 to U7, T1 and T6 of doc/design_review.rst are open, each with the run that will judge it.
+- Mutant survivors of the top's sign-off run on the current RTL (1, 4, 16, 92, 98 and 100) are not yet argued.
+- The SRAM views are typical only and their GDS cells are empty.

@@ -30,7 +30,7 @@ touches an SRAM is an estimate.
 |---|---|---|---|
 | engine setup and hold, extracted, sign-off, both modes | 0 or better | setup +1.1 ps at SS, hold +2.7 ps at FF | runs/reports/engine_signoff.txt |
 | top setup and hold, extracted, sign-off (partitions as their views) | 0 or better | setup +17.7 ps at SS; hold -0.5 ps at FF on one endpoint | runs/reports/top_signoff.txt |
-| flat setup and hold, extracted, both levels | met at SS and FF | func SS: setup -49.9 ps (70 top-to-engine endpoints), hold -1.8 ps; func FF: hold -10.9 ps (37 port paths); shift: met at SS, hold -2.8 ps at FF on one port path | runs/reports/top_flat_timing.txt |
+| flat setup and hold, extracted, both levels | met at SS and FF | func SS: setup -49.9 ps (70 top-to-engine endpoints), hold -1.8 ps; func FF: hold -10.9 ps (37 port paths); shift: met at SS, hold -2.8 ps at FF on one port path | runs/reports/flat_timing_*.txt |
 | mean cycles per window, 2% workload | at most 800 | 380 | bench run workload |
 | expansions per growth cycle | 1 | 0.677 on a 346-vertex round (`make expansion-rate`); 0.387 on the workload, whose lists of about ten vertices spend most cycles in fill and drain | runs/expansion-rate-2.rst |
 | cells per partition (estimate) | about 24,000 | 34,630 after synthesis, 38,762 placed and routed; the planned size by unit is in doc/plan.rst | runs/signoff.csv |
