@@ -116,8 +116,10 @@ Open (signoff/pending lists every miss with its figure):
 - Top gate-level test `scan_reset` fails on the final netlist with every seed (`syn_ready` high 1,904 core cycles
   after the core reset is released, after a scan shift); the other 23 gate-level items pass. Not yet diagnosed.
 - Top clock slew at TT: 102.3 ps on 25 link-stage clock pins against 60 ps.
-- Mutant survivors of the top's run on the current RTL (1, 4, 16, 92, 98 and 100 in runs/reports/top_signoff.txt's
-  run) are not yet argued or tested further; runs/mutants-2.rst covers the engine's six.
+- Mutant survivors of the top's run on the current RTL are argued in runs/mutants-3.rst: one equivalent, four that
+  change only cycle counts on the bench's stimulus, and survivor 98 (`ufd_union.sv:250`), which is observable when a
+  step is held with U1 empty during a merge phase, a state the bench reaches only four times for one cycle. It needs
+  a case that keeps the forwarding window full through a merge phase; none is written yet.
 
 
 ## Documents
