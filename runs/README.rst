@@ -241,3 +241,13 @@ stood that hour; their records say which RTL they read.
      - 0
      - 104 router markers; DRC judged rules pass
      - 3,958
+   * - mutants-3
+     - 3226d71 (RTL of 766b454)
+     - warta_ufd
+     - the top's six mutant survivors read and probed on the bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
