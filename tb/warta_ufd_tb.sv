@@ -363,6 +363,12 @@ module warta_ufd_tb;
   bit core_flush_pending = 1;
   bit core_judge = 0;
 
+  // A scan flop loads its scan input while scan_en is high, so the synchronous core reset starts to act only on
+  // the first edge after scan_en falls. Judging waits for that edge plus the synchronizer and output registers.
+  int core_functional_edges = 3;        // core_clk edges since scan_en fell, held at 3
+  always @(posedge core_clk)
+    core_functional_edges = scan_en !== 1'b0 ? 0 : core_functional_edges < 3 ? core_functional_edges + 1 : 3;
+
   bit syn_pending = 0;
   bit edge_pending = 0;
   logic [127:0] edge_seen_data;
@@ -513,7 +519,7 @@ module warta_ufd_tb;
       core_release = cycle;
       core_pin_request = 0;
     end
-    if (core_flush_pending && cycle >= core_fall + 3) begin
+    if (core_flush_pending && cycle >= core_fall + 3 && core_functional_edges >= 3) begin
       core_flush();
       core_flush_pending = 0;
       core_judge = 1;
@@ -527,8 +533,9 @@ module warta_ufd_tb;
     if (core_judge) begin
       if (in_reset && edge_valid !== 1'b0) fail("edge_valid is not low during core reset");
       if (ready_quiet && syn_ready !== 1'b0)
-        fail($sformatf("syn_ready is high %0d cycles after the core reset pin was released, before the banks can be clear",
-                       cycle - core_release));
+        fail(core_pin_low ? $sformatf("syn_ready is high %0d cycles after the core reset pin fell", cycle - core_fall)
+                          : $sformatf("syn_ready is high %0d cycles after the core reset pin was released, before the banks can be clear",
+                                      cycle - core_release));
     end
 
     // map link: valid, data and last hold until the transfer
@@ -1275,13 +1282,20 @@ module warta_ufd_tb;
     check_counters("after empty windows with gaps");
   endtask
 
+  // The merge bursts follow the dense windows in this run as well, because the sign-off bench takes twelve runs
+  // at most.
   task automatic test_dense();
+    window_case burst [$];
     load_cases("dense");
     sort_loaded();
     extra = loaded;
+    load_cases("merge_burst");
+    burst = loaded;
     start_run();
     queue_windows(extra);
     check_counters("after dense windows");
+    queue_windows(burst);
+    check_counters("after merge bursts");
   endtask
 
   task automatic test_full();
@@ -1752,7 +1766,8 @@ module warta_ufd_tb;
       @(negedge core_clk);
       scan_in = {random_word(), random_word(), random_word(), random_word(), random_word(), random_word()};
     end
-    // The state after a shift is arbitrary, so the core reset reaches the engines before scan_en falls.
+    // The state after a shift is arbitrary, so the core reset is asserted before scan_en falls. Scan flops load their
+    // scan input while scan_en is high, so the reset acts from the first edge after it falls.
     core_reset_assert();
     repeat (8) @(posedge core_clk);
     @(negedge core_clk);
@@ -1796,6 +1811,14 @@ module warta_ufd_tb;
     note($sformatf("engine 0: %0d rounds, %0d expansions in %0d growth cycles", item.expected_rounds,
                    delta_expansions[0], delta_growth[0]));
     set_mask(16'h00ff);
+  endtask
+
+  task automatic test_merge_burst();
+    load_cases("merge_burst");
+    extra = loaded;
+    start_run();
+    queue_windows(extra);
+    check_counters("after merge bursts");
   endtask
 
   // WATCHDOG
@@ -1921,6 +1944,14 @@ module warta_ufd_tb;
     end
   end
 
+  initial begin : run_merge_burst
+    wait (test_go);
+    if (test_name == "merge_burst") begin
+      test_merge_burst();
+      test_done = 1;
+    end
+  end
+
   initial begin : run_long_list
     wait (test_go);
     if (test_name == "long_list") begin
@@ -1944,7 +1975,7 @@ module warta_ufd_tb;
     note($sformatf("test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns", test_name, seed, 2 * core_half, 2 * ring_half));
 
     // one process per test keeps each expansion separate
-    if (!(test_name == "workload" || test_name == "backpressure" || test_name == "empty" || test_name == "dense" || test_name == "full" || test_name == "adjacent" || test_name == "formats" || test_name == "out_of_order" || test_name == "ring" || test_name == "core_reset" || test_name == "ring_reset" || test_name == "scan_reset" || test_name == "long_list")) begin
+    if (!(test_name == "workload" || test_name == "backpressure" || test_name == "empty" || test_name == "dense" || test_name == "full" || test_name == "adjacent" || test_name == "formats" || test_name == "out_of_order" || test_name == "ring" || test_name == "core_reset" || test_name == "ring_reset" || test_name == "scan_reset" || test_name == "merge_burst" || test_name == "long_list")) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

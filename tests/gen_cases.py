@@ -318,6 +318,27 @@ def long_list(directory):
     print(f"long_list: active vertices per round {steps}")
 
 
+# MERGE BURST
+
+# Each window is drawn from its own seed. These seeds give merge phases in which a union is ready in U2 while the
+# walk stalls and U1 is empty, and the forwarding window offers it too little room; most random windows never do.
+MERGE_BURST_SEEDS = {
+    (4, 0.10): (42, 196, 222, 312, 355, 403),
+    (6, 0.12): (67, 124, 148, 193, 205, 256, 312, 320, 378, 381),
+}
+
+
+def merge_burst(directory):
+    windows = []
+    for (rounds, density), seeds in MERGE_BURST_SEEDS.items():
+        for seed in seeds:
+            generator = random.Random(seed)
+            windows.append(window_from_defects(rounds, random_defects(generator, rounds, density))[0])
+    write(directory, "merge_burst.hex", "per window",
+          "merge_burst: R = 4 at 10% and R = 6 at 12% defects, one seed a window, small clusters that meet in "
+          "rounds where the walk fills the union's request queue", windows)
+
+
 # MALFORMED
 
 def junk(generator):
@@ -397,6 +418,7 @@ def main():
     malformed(arguments.out)
     backlog(arguments.out)
     long_list(arguments.out)
+    merge_burst(arguments.out)
     workload(arguments.out)
     return 0
 
