@@ -50,15 +50,12 @@ def main():
     width, height = (float(value) / 1000.0 for value in die.group(3, 4))
 
     # BUMP ARRAY
-    # A checkerboard of VDD and VSS bumps, centred on the die, each fed to the stripes of its own net under its pad.
-    # Columns stand over every other pair of VDD and VSS stripes, so each pad covers one stripe of each net.
-    vdd = sorted(x1 for x1, y1, x2, y2 in lines["VDD"] if x1 == x2)
-    vss = sorted(x1 for x1, y1, x2, y2 in lines["VSS"] if x1 == x2)
-    pairs = [(x + min(vss, key=lambda other: abs(other - x))) / 2 for x in vdd]
-    stride = max(1, round(args.pitch_x / (pairs[1] - pairs[0])))
-    centred = [pairs[start::stride] for start in range(stride)]
-    column_x = min(centred, key=lambda xs: abs((xs[0] + xs[-1]) / 2 - width / 2))
-    columns = len(column_x)
+    # A checkerboard of VDD and VSS bumps at a fixed pitch, centred on the die, each fed to every stripe of its own
+    # net that lies under its pad. The grid is drawn under the bumps, so a pad that reaches no stripe of its net is
+    # an error, not a bump to drop.
+    columns = round((width - args.pad) / args.pitch_x) + 1
+    x0 = (width - (columns - 1) * args.pitch_x) / 2
+    column_x = [x0 + column * args.pitch_x for column in range(columns)]
     rows = int(height // args.pitch_y)
     y0 = (height - (rows - 1) * args.pitch_y) / 2
     points = {"VDD": [], "VSS": []}

@@ -90,9 +90,31 @@ if {[llength $loaded] > $unannotated_limit || $partial} {
 set annotation_note "$leaf_count leaf cells, [llength $loaded] loaded and $dangling unloaded drivers without parasitics"
 
 # CONSTRAINTS
-# Port budgets count from the tree's mean arrival, so the SDC is read once the parasitics are in.
+# Port budgets count from the tree's mean arrival, so the SDC is read once the parasitics are in. The top is signed
+# off with the partitions as hardened blocks, whose registers the mean leaves out. Here they are leaf cells, so the
+# mean is taken over the top's own registers as well, or every port would count from a later reference.
+proc top_registers_only {command code result operation} {
+  if {![string match */sdc.tcl [lindex $command end]] || [info commands ::clock_arrival::every_latency] ne ""} return
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [every_latency $skip] {
+      dict for {pin corners} $pins {
+        if {[lsearch -glob $::partitions [lindex [split [sta::get_full_name $pin] /] 0]] < 0} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave top_registers_only
 set ::clock_tree_built 1
 read_constraints $root/constraints/$top.$mode.sdc
+trace remove execution source leave top_registers_only
+if {[info commands ::clock_arrival::every_latency] eq ""} {
+  error "the SDC sourced no port budget procedures, so the top-only mean was not applied"
+}
 set_propagated_clock [all_clocks]
 set load_seconds [expr {[clock seconds] - $load_start}]
 puts "flat: $top $mode $corner, $annotation_note, loaded in $load_seconds s"

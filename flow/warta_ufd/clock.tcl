@@ -3,6 +3,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tap_buffer BUFx12f_ASAP7_75t_SL
 set tap_fanout 24                         ;# ungated registers behind one tap
+set tap_gap 30000                         ;# dbu; a wider gap along the strip starts a new tap group
 set gate_fanout_split 32
 set gate_master_small ICGx2_ASAP7_75t_SL
 set gate_master_large ICGx4_ASAP7_75t_SL
@@ -53,12 +54,33 @@ foreach clock {core_clk ring_clk} {
   }
   dict for {stage registers} $stages {
     set registers [lsort -integer -index 1 $registers]
-    set taps [expr {([llength $registers] + $tap_fanout - 1) / $tap_fanout}]
     set prefix [expr {$stage eq "" ? "clktap_${clock}" : "clktap_${clock}_$stage"}]
-    for {set tap 0} {$tap < $taps} {incr tap} {
-      set first [expr {$tap * [llength $registers] / $taps}]
-      set last [expr {($tap + 1) * [llength $registers] / $taps - 1}]
-      set members [lrange $registers $first $last]
+
+    # A link stage's registers stand in two groups, at its syndrome and at its edge end, and one tap between them
+    # left a leaf wire of 100 um (102 ps of clock slew). Each group along the strip gets taps of its own.
+    set groups {}
+    set group {}
+    set last_x {}
+    foreach register $registers {
+      if {$last_x ne "" && [lindex $register 1] - $last_x > $tap_gap} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $register
+      set last_x [lindex $register 1]
+    }
+    lappend groups $group
+    set chunks {}
+    foreach group $groups {
+      set taps [expr {([llength $group] + $tap_fanout - 1) / $tap_fanout}]
+      for {set tap 0} {$tap < $taps} {incr tap} {
+        set first [expr {$tap * [llength $group] / $taps}]
+        set last [expr {($tap + 1) * [llength $group] / $taps - 1}]
+        lappend chunks [lrange $group $first $last]
+      }
+    }
+    for {set tap 0} {$tap < [llength $chunks]} {incr tap} {
+      set members [lindex $chunks $tap]
       set x [expr {round([mean [lmap member $members {lindex $member 1}]])}]
       set y [expr {round([mean [lmap member $members {lindex $member 2}]])}]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] ${prefix}_$tap]

@@ -34,7 +34,9 @@ set tap_distance 25
 
 # POWER
 set strap_pitch 5.4
-set upper_strap_pitch 21.6
+set m7_target_pitch 10.8                  ;# rounded so that a whole number of pairs fits each column pitch
+set m8_pitch 5.4                          ;# the partitions' M6 pitch
+set m9_pitch 5.4
 
 # PLACEMENT
 set place_flavours {LVT RVT SLVT}          ;# SLVT only where repair needs it
