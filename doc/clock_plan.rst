@@ -99,10 +99,12 @@ Top tree
 --------
 
 ``flow/warta_ufd/clock.tcl`` cuts the top's ungated registers along the strip into groups of 24 neighbours, each
-behind a BUFx12f tap at the group's centre, and the tree builder builds only the subtrees below the taps and the
-clock gates. Above them ``flow/warta_ufd/clock_partitions.tcl`` builds two trees per clock. The clock pin drives one
-buffer beside it, whose net feeds a root buffer for the partitions' tree and one for the top's tree, so that either
-side can be delayed alone.
+behind a BUFx12f tap at the group's centre, and starts a new group wherever neighbours along the strip stand more
+than 30 um apart. A link stage's registers stand at its syndrome end and at its edge end about 100 um apart, and one
+tap between them left a 100 um leaf wire with 102 ps of clock slew at TT (runs/top-route-4.rst). The tree builder
+builds only the subtrees below the taps and the clock gates. Above them ``flow/warta_ufd/clock_partitions.tcl``
+builds two trees per clock. The clock pin drives one buffer beside it, whose net feeds a root buffer for the
+partitions' tree and one for the top's tree, so that either side can be delayed alone.
 
 - Both trees halve their sinks along the strip, with a BUFx12f node at the strip's mid-height under the centre of
   each half and a repeater on each strip wire over 80 um.
@@ -256,11 +258,11 @@ register mean runs 24.2 ps later than the views' latency at SS (256.4 against 23
 Top figures
 -----------
 
-The top of runs/top-route-4.rst, built on that engine, is routed to GDS. On the routed top the flat insertion delay
-is 548.6 ps at SS to the partitions' flops and SRAM pins (378.6 ps at FF), 537.4 ps to the top's own flops and
-466.5 ps on ``ring_clk``, all within 595 ps. The crossing skew is 130.8 ps at SS and 96.1 ps at FF against 100,
-worst from the link stage's ``in_ready`` gate, whose clock pin slews 102 ps at TT. The ``core_clk`` partition pins
-reach 250.7 ps, 5.7 ps over their 245 ps budget, and the top's own registers skew by 90.9 ps at SS against 80
+The top of runs/top-route-5.rst, built on that engine, is routed to GDS. On the routed top the flat insertion delay
+is 562.5 ps at SS to the partitions' flops and SRAM pins (382.8 ps at FF), 579.1 ps to the top's own flops and
+469.4 ps on ``ring_clk``, all within 595 ps. The crossing skew is 133.0 ps at SS and 111.6 ps at FF against 100,
+worst from a link stage's ``in_ready`` register into ``u_engine6`` at SS. The ``core_clk`` partition pins reach
+264.4 ps, 19.4 ps over their 245 ps budget, and the top's own registers skew by 130.8 ps at SS against 80
 (runs/reports/top_clocks.txt and top_clocks_flat.txt). The tree stage's figures follow, then the routed ones per
 partition.
 
@@ -274,22 +276,18 @@ partition.
      - 232.2 / 154.7
      - 78.6 / 54.2
    * - partition clock pins at SS, min to max
-     - 235.2 to 240.8
-     - 367.1 to 378.2
+     - 250.9 to 265.4
+     - 381.6 to 385.0
    * - partition clock pins at FF, min to max
-     - 144.0 to 153.9
-     - 235.0 to 248.6
-   * - worst group off its target, SS / FF
-     - 21.6 / 26.0
-     - 22.9 / 26.7
+     - 159.3 to 166.6
+     - 240.5 to 256.3
    * - latest pin plus the engine's latest sink, SS (estimate)
-     - 560.7 (240.8 + 319.9)
-     - 483.7 (378.2 + 105.5)
+     - 585.3 (265.4 + 319.9)
+     - 490.5 (385.0 + 105.5)
 
-The eight ``core_clk`` pins lie within 5.6 ps of each other at SS and 9.9 ps at FF. The latest arrives at
-240.8 ps, inside the 245 ps limit but above the planned 220 ps. The flat estimates take the engine's arrivals with
-the SDC's driving cell, so they err late. The groups stay over the 20 ps bound at both corners, which is the
-difference in scaling described under Balance (U4).
+The balance starts from pins 218.4 to 249.6 ps at SS and delays the early ones to the latest, so the latest
+natural pin sets the result, 8.8 ps later than in runs/top-route-4.rst. The flat estimates take the engine's
+arrivals with the SDC's driving cell, so they err late.
 
 .. list-table:: Top timing, partitions as their views (ps)
    :header-rows: 1
@@ -297,20 +295,23 @@ difference in scaling described under Balance (U4).
    * - quantity
      - value
    * - setup / hold after the tree's repair, placement estimate
-     - +17.8 / +9.8 (303 hold buffers)
+     - +10.1 / +9.6 (290 hold buffers)
    * - setup at SS before repair on global routes
-     - -101.2 (a port budget into ``u_collect.u_count_gate``, U5)
+     - -172.5 (the bounded path from ``core_rst`` into the ring master's status synchronizer)
    * - hold at FF before repair on global routes
-     - -50.5 on 966 endpoints (worst into ``g_link[4].u_edge_link.out_data[36]``)
+     - -83.4 on 1,153 endpoints (worst into ``g_link[4].u_edge_link.out_data[29]``)
    * - setup at SS / hold at FF after repair on global routes
-     - +3.2 / +1.7 (some hold paths short of the 10 ps repair margin)
+     - +0.4 / -1.1 (one endpoint)
+   * - setup at SS / hold at FF after the ECO stage, extracted
+     - +6.2 / +1.1
    * - global routing overflow
      - 0
 
 The pins come from ``make clocks-warta_ufd`` on the routed top, which lists every partition clock pin under its own
 clock, and the register means from ``make clocks-flat`` (runs/reports/top_clocks.txt and top_clocks_flat.txt, both
-on the build of runs/top-route-4.rst). After detailed routing the pins spread over 40.5 ps at SS, against 5.6 ps on
-the global routes that the balance used (U1).
+on the build of runs/top-route-5.rst). After detailed routing the pins spread over 46.8 ps at SS, against 14.5 ps
+at the tree stage that the balance used (U1). ``u_engine7`` came out 47.8 ps earlier than the latest pin, and its
+registers then capture the link stage's data early, which is part of the flat setup miss into that partition.
 
 .. list-table:: Clock arrival per partition, routed top (ps)
    :header-rows: 1
@@ -323,58 +324,59 @@ the global routes that the balance used (U1).
      - register mean, FF
    * - ``u_engine0``
      - south
-     - 220.1
-     - 155.5
-     - 454.7
-     - 311.0
+     - 248.4
+     - 177.0
+     - 482.9
+     - 332.5
    * - ``u_engine1``
      - south
-     - 245.7
-     - 178.0
-     - 480.2
-     - 333.5
+     - 264.4
+     - 190.6
+     - 499.0
+     - 346.1
    * - ``u_engine2``
      - south
-     - 224.8
-     - 158.2
-     - 459.3
-     - 313.7
+     - 247.3
+     - 174.5
+     - 481.9
+     - 330.0
    * - ``u_engine3``
      - south
-     - 211.7
-     - 147.0
-     - 446.0
-     - 302.3
+     - 230.2
+     - 159.9
+     - 464.6
+     - 315.1
    * - ``u_engine4``
      - north
-     - 218.3
-     - 158.7
-     - 453.4
-     - 314.5
+     - 235.4
+     - 173.3
+     - 470.7
+     - 329.3
    * - ``u_engine5``
      - north
-     - 250.7
-     - 186.7
-     - 485.0
-     - 342.0
+     - 251.4
+     - 186.6
+     - 485.7
+     - 341.9
    * - ``u_engine6``
      - north
-     - 223.5
-     - 161.4
-     - 457.9
-     - 316.7
+     - 235.1
+     - 171.3
+     - 469.4
+     - 326.6
    * - ``u_engine7``
      - north
-     - 210.2
-     - 150.5
-     - 445.4
-     - 306.3
+     - 217.6
+     - 156.7
+     - 452.9
+     - 312.7
 
 Open points
 -----------
 
-- U1. The balance rests on global routes. If detailed routing makes the north row's pins later than their global
-  routes, the fallback is to route the clock nets in detail first and balance on their extraction.
+- U1. The balance rests on placement and global routes, and detailed routing moved the partition pins by up to
+  33 ps in both builds routed so far. The fallback is to route the clock nets in detail first and balance on their
+  extraction.
 - U4. The groups stay over the 20 ps bound. Aiming each group from its slack on both sides, with the BUFx2 as a
   fine step only, is the planned change.
 - U5. The port stages are aimed at the partitions' mean, which only the link stages need, and the late clock takes

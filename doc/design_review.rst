@@ -117,7 +117,7 @@ balance per corner) against the requirements, doc/plan.rst and doc/clock_plan.rs
      - the top's routing
    * - U1. The balance rests on global routes, and in the previous build detailed routing made the north pins about 100 ps later than their global routes; if the north wire detours again in detailed routing, crossing skew reaches about 123 ps
      - serious
-     - Confirmed on the routed top of runs/top-route-4.rst: after detailed routing the core_clk partition pins lie at 210.2 to 250.7 ps at SS against 235.2 to 240.8 ps on the global routes they were balanced on, and the top's registers skew by 90.9 ps. Open: route the clock nets in detail before the balance and balance on their extraction.
+     - Confirmed on the routed tops of runs/top-route-4.rst and runs/top-route-5.rst: after detailed routing the core_clk partition pins lie at 210.2 to 250.7 ps and 217.6 to 264.4 ps at SS, against 235.2 to 240.8 ps and 250.9 to 265.4 ps where they were balanced, and the top's registers skew by 90.9 ps and 130.8 ps. Open: route the clock nets in detail before the balance and balance on their extraction.
      - clock report and flat timing on the routed top (runs/top-route-3.rst)
    * - U2. The top's trees and the partitions' tree share only the pin buffer, so the 5% derate falls on about 390 ps of unshared path on every boundary path (about 39 ps of setup at SS, 25 ps of hold at FF)
      - serious

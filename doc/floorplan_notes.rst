@@ -233,15 +233,65 @@ Top layers and supply
 ---------------------
 
 Signals route on M2 to M7 and clocks on M4 to M7 (top_layer M7). The strip and the channels have M1 and M2 rails
-and M5 and M6 straps at 5.4 um. M7 straps (0.288 um, 10.8 um pitch) cross the partitions and connect to their M6
-supply pins through a macro grid. M8 and M9 straps (1.6 um, 21.6 um pitch) carry the supply, and M9 holds the top's
-supply pins. V6 and V8 arrays use a cut pitch of 0.078 and 0.114 um to keep the via spacing rules.
+and M5 and M6 straps at 5.4 um. M7 pairs (0.544 um) cross the partitions and connect to their M6 supply pins through
+a macro grid. M8 and M9 straps (1.6 um, 1.1 um apart, each net every 5.4 um) carry the supply, and M9 holds the
+top's supply pins. V6 and V8 arrays use a cut pitch of 0.078 and 0.114 um to keep the via spacing rules.
 
-The partitions' macro grid has a halo of 1.08 um (four rows) on their south and north edges, so the top's rails, M5
-and M6 straps and their vias stop that far from the engine's M5 signal pins, and the rows are cut back with them.
-With no halo the M5 straps ended against the south row's pin edge, and detailed routing left 98 markers and a short
-there (runs/top-route-2.rst). Four rows leave the router room for a via from each 0.24 um pin to M4 or M6 beside a
-strap end.
+The drop analysis at the top sees a partition as one instance, and draws its whole current (61.6 mW, 88 mA at SS)
+from the middle of each of its 21 M6 VDD pins, about 4.2 mA a pin. With the earlier grid (M7 of 0.288 um every
+10.8 um, M8 and M9 every 21.6 um) that current ran up to 5.4 um along M6 to the nearest M7 strap and then up to
+10.8 um along M7 (1.39 ohm/um at the sign-off sheet resistance of 0.401 ohm/sq) to an M8 strap, which read 8.71%
+(VDD) and 10.28% (VSS) at the middle of ``u_engine5`` (runs/top-route-4.rst). The grid is therefore drawn around
+that path:
+
+- The M7 pitch is the column pitch divided by 14 (10.79 um), and one pair stands centred over the middle of every
+  partition, so the M6 pins' middles are 0.32 um from a strap of each net.
+- The M8 straps follow the partitions' M6 pitch (5.4 um). The two rows put their M6 VDD pins at 2.505 and 3.465 um
+  on that pitch, and the M8 VDD strap covers both, so the VDD current climbs straight to M8. The VSS pins lie
+  0.384 um below the VDD pins, so they reach the VSS strap through an M7 stub of 0.7 to 1.7 um, which the wider M7
+  (0.74 ohm/um) keeps short in resistance.
+- M9 follows M8 at 5.4 um, so each 16 um pad covers three stripes of its net.
+
+The pdn stage derives the pitch and both offsets from the placed partitions and their LEF, and stops when the two
+rows' pin phases lie further apart than one M8 strap covers. We judged the grid by regridding the routed database
+of runs/top-route-4.rst and running the drop analysis on it with that build's powers and the new bump points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - M7 0.288 um at 10.8, M8 and M9 at 21.6 (top-route-4)
+     - 8.71%
+     - 10.28%
+   * - M8 at 5.4, M9 at 10.8, M7 unchanged
+     - 4.55%
+     - 4.08%
+   * - M7 pair over each partition's middle, M8 at 5.4 over the VDD pins, M9 at 10.8
+     - 2.15%
+     - 2.85%
+   * - same, M9 at 5.4
+     - 1.59%
+     - 2.57%
+   * - same, M7 0.544 um with VDD over the middle
+     - 1.49%
+     - 2.12%
+   * - same, M7 pair centred over the middle (the flow's grid)
+     - 1.72%
+     - 1.74%
+
+These are estimates from another build's placement and powers. The drop of the top's own cells was 1.0% with the
+final grid, so most of what remains is the path from a partition's pin middles to M8.
+
+The partitions' macro grid has a halo of 1.08 um (four rows) on their south, west and east edges, so the top's
+rails, M5 and M6 straps and their vias stop that far from the engine's M5 signal pins on the south edge and its M4
+ring pins on the west and east edges, and the rows are cut back with them. With no halo the M5 straps ended against
+the south row's pin edge, and detailed routing left 98 markers and a short there (runs/top-route-2.rst). With the
+halo on the south and north edges only, 104 markers and 11 shorts stayed at the east edges (runs/top-route-4.rst).
+Four rows leave the router room for a via from each pin to the next layer beside a strap end.
+The north edge has no pins and keeps half the halo, because a full one leaves a sliver below the core's edge that
+no strap reaches.
 
 Top repeaters
 -------------
@@ -254,12 +304,18 @@ The top's repair therefore puts repeaters at most 200 um apart (``-max_wire_leng
 slew and load, because the routed wires come out longer than the placement estimate. The routed top of
 runs/top-route-2.rst had 591 pins over the slew limit and a 95.8 fF load against 92.2 fF with no such limit.
 
+The partition's timing views are written with ideal input edges and scalar arcs, so they cannot see a slow edge
+at a partition input. In runs/top-route-4.rst an INVx2 in the strip drove ``u_engine5``'s syndrome inputs across
+the south row at 462 ps, which the views read as met by 325 ps while flat timing missed by up to 49.9 ps on such
+paths. Every input of the views now carries a slew limit of 80 ps (``max_transition``, written by the abstract
+stage), which the top's repair keeps to with the same 20% margin and sign-off checks as any pin limit.
+
 Bump array
 ----------
 
 The top is fed from an area array of bumps over the die, not from its whole M9 grid. The array has 6 rows and 15
-columns at a pitch of 43.2 um by 45 um (45 VDD and 45 VSS bumps in a checkerboard), so bumps of one rail stand
-62 um apart on the diagonal. Each column stands over every second pair of VDD and VSS stripes on M9, and each bump
-is modelled as a 16 um pad that feeds its own rail's stripe at nine points 2 um apart. ``make power-sources``
-writes these points from the final DEF into signoff/warta_ufd.power.toml (``scripts/bump_sources.py``). The
-static drop at the top has not been run, because the top is not routed.
+columns at a pitch of 43.2 um by 45 um (45 VDD and 45 VSS bumps in a checkerboard), centred on the die, so bumps of
+one rail stand 62 um apart on the diagonal. Each bump is modelled as a 16 um pad that feeds every M9 stripe of its
+own rail under it at points 2 um apart. ``make power-sources`` writes these points from the final DEF into
+signoff/warta_ufd.power.toml (``scripts/bump_sources.py``), and a pad that reaches no stripe of its rail stops it.
+The outer pads overhang the die by 0.14 um, because 15 columns at 43.2 um span 620.8 um on a 620.5 um die.

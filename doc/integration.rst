@@ -2,7 +2,7 @@ Chip integration notes
 ======================
 
 The chip takes Warta-UFD as one hard macro, ``warta_ufd``, of 620.514 x 285.660 um (177,256 um2,
-runs/top-route-4.rst, runs/reports/top_targets.txt). The macro holds the eight ``ufd_engine`` partitions in two rows
+runs/top-route-5.rst, runs/reports/top_targets.txt). The macro holds the eight ``ufd_engine`` partitions in two rows
 over a 36 um strip along its south edge, and the strip holds every top register. The chip sees two clocks, two
 reset pins, the syndrome and grown-edge links on the south edge, and the register ring and the scan ports on the
 west edge. The north and east edges carry no pins. Signals use M2 to M7 inside the macro, and M8 and M9 carry its
@@ -13,8 +13,8 @@ The macro is not signed off yet. Its figures below come from two builds, and eac
 
 - the engine of the current RTL (runs/engine-route-4.rst), routed, extracted and passed by a whole sign-off run
   (SIGNOFF PASS),
-- the top built on that engine (runs/top-route-4.rst), routed to GDS and extracted, whose sign-off run fails on the
-  items listed in signoff/pending (runs/reports/top_signoff.txt).
+- the top built on that engine (runs/top-route-5.rst), routed to GDS and extracted, whose sign-off run leaves the
+  items listed in signoff/pending open (runs/reports/top_signoff.txt).
 
 Where the routed top has no figure for something, we say so.
 
@@ -53,7 +53,8 @@ runs/engine-route-4.rst alone.
      - LEVEL/LEVEL_ss.lib, _ff.lib, _tt.lib
      - ``make abstract-LEVEL``
      - timing model at SS, FF and TT, one corner a session, from the functional SDC with propagated clocks and no
-       driving cell on the inputs
+       driving cell on the inputs. The scalar arcs assume ideal input edges, so every input carries a slew limit of
+       80 ps (``max_transition``), which the chip's drivers must keep to
    * - netlists
      - ufd_engine/6_final.v, warta_ufd/6_final.v
      - final stage of ``make gds-LEVEL``
@@ -74,7 +75,7 @@ SPEF follows the netlist's names.
 
 Some views need care:
 
-- The build of runs/top-route-4.rst made the top's LEF and Liberty (``make abstract-warta_ufd``), but that top is
+- The build of runs/top-route-5.rst made the top's LEF and Liberty (``make abstract-warta_ufd``), but that top is
   not signed off, so the chip should not take them yet. Until it is, the chip times the macro from its netlist and
   SPEF with the partition's Liberty, as the top's own sign-off does, and takes its outline and pins from the GDS or
   the top's final DEF. Note that the partition's Liberty reads the top-to-engine paths optimistically (see Timing
@@ -145,10 +146,10 @@ Every port delay in the SDCs counts from the clock arrival at the block's regist
 arrival (``at_mean_arrival``, which names that register's clock pin as ``-reference_pin``). The chip's registers
 on the links must therefore be balanced to that arrival. The top's tree aims its own register groups at the
 partitions' mean register arrival, that is the partition clock pin plus the partition's register mean from its
-pin. On the routed top of runs/top-route-4.rst the partitions' register means come to 445.4 to 485.0 ps at SS and
-302.3 to 342.0 ps at FF, the top's own registers sit at 446.5 / 481.3 / 537.4 ps at SS (min / mean / max), and the
-latest engine sink is at 548.6 ps against the flat 595 ps (runs/reports/top_clocks_flat.txt). The partitions' clock
-pins spread from 210.2 to 250.7 ps at SS, 5.7 ps over the 245 ps pin budget (runs/reports/top_clocks.txt).
+pin. On the routed top of runs/top-route-5.rst the partitions' register means come to 452.9 to 499.0 ps at SS and
+312.7 to 346.1 ps at FF, the top's own registers sit at 448.3 / 498.8 / 579.1 ps at SS (min / mean / max), and the
+latest engine sink is at 562.5 ps against the flat 595 ps (runs/reports/top_clocks_flat.txt). The partitions' clock
+pins spread from 217.6 to 264.4 ps at SS, 19.4 ps over the 245 ps pin budget (runs/reports/top_clocks.txt).
 
 Port budgets
 ^^^^^^^^^^^^
@@ -233,7 +234,7 @@ Timing with the views
 
 The top's own timing and its sign-off run see each partition through its Liberty view. ``make correlation``
 (runs/reports/correlation.txt) compares the worst slack of each path class in that session with flat timing of
-both levels' netlists and SPEF on the routed top of runs/top-route-4.rst. The difference is the views' slack minus
+both levels' netlists and SPEF on the routed top of runs/top-route-5.rst. The difference is the views' slack minus
 the flat slack, so a positive difference is optimism of the views.
 
 .. list-table:: Functional mode
@@ -248,109 +249,56 @@ the flat slack, so a positive difference is optimism of the views.
    * - top to engine
      - SS
      - setup
-     - 47.1
-     - -49.9
-     - +97.0
+     - 7.8
+     - -45.5
+     - +53.3
    * - top to engine
      - SS
      - hold
-     - 136.6
-     - 125.1
-     - +11.5
-   * - top to engine
-     - FF
-     - setup
-     - 496.1
-     - 447.8
-     - +48.3
+     - 136.2
+     - 128.9
+     - +7.3
    * - top to engine
      - FF
      - hold
-     - 50.1
-     - 57.6
-     - -7.5
-   * - engine to top
-     - SS
-     - setup
-     - 193.9
-     - 190.3
-     - +3.6
-   * - engine to top
-     - SS
-     - hold
-     - 54.2
-     - 41.8
-     - +12.4
-   * - engine to top
-     - FF
-     - setup
-     - 526.8
-     - 525.2
-     - +1.6
-   * - engine to top
-     - FF
-     - hold
-     - 13.6
-     - 7.0
-     - +6.6
-   * - between engines
-     - SS
-     - setup
-     - 8,429.4
-     - 8,310.8
-     - +118.6
-   * - between engines
-     - SS
-     - hold
-     - 163.6
-     - 160.2
+     - 67.8
+     - 64.4
      - +3.4
-   * - between engines
-     - FF
-     - setup
-     - 9,031.3
-     - 8,958.0
-     - +73.3
-   * - between engines
+   * - engine to top
+     - SS
+     - hold
+     - 38.3
+     - 25.6
+     - +12.7
+   * - engine to top
      - FF
      - hold
-     - 54.4
-     - 51.0
-     - +3.4
-   * - port paths
-     - SS
-     - setup
-     - 76.1
-     - 94.0
-     - -17.9
+     - 6.0
+     - -0.7
+     - +6.7
    * - port paths
      - SS
      - hold
-     - 16.3
-     - -1.8
-     - +18.1
-   * - port paths
-     - FF
-     - setup
-     - 250.0
-     - 261.8
-     - -11.8
+     - 39.0
+     - 43.0
+     - -4.0
    * - port paths
      - FF
      - hold
-     - 2.2
-     - -10.9
-     - +13.1
+     - 7.7
+     - 9.3
+     - -1.6
 
-Paths inside the top agree exactly in every row (setup +17.7 ps at SS, hold -0.5 ps at FF).
+Paths inside the top agree exactly in every row (setup +6.2 ps at SS, hold +1.1 ps at FF).
 
-Top-to-engine setup at SS reads 97 ps better with the views, because the partition's Liberty arcs are scalar and
-ignore the input slew that the top's BUFx2 drivers give on long wires. The worst path leaves
-``g_link[7].u_syn_link.out_data[123]`` through ``place7150`` (BUFx2, 116 ps), and the partition's first cell on it
-(``hold5949``) then takes 129 ps on the slow edge (runs/top-route-4.rst). Port paths differ by up to 18 ps because
-the flat session counts the port budgets from the mean of every register, the partitions' included, while the
-top's session counts them from the top's registers. The between-engines paths run on ``ring_clk`` with more than
-8 ns of slack, so their larger difference costs nothing.
+The partition's Liberty arcs are scalar and timed with ideal input edges, so the views cannot see a slow edge at a
+partition input. Every input of the views therefore carries an 80 ps slew limit, and the top's repair and sign-off
+keep to it, which took the top-to-engine difference from 97 ps (runs/top-route-4.rst) to 53 ps. The worst flat path
+still enters ``u_engine7`` through ``syn_data[121]``, one of the pins the repair left over its limit (149 ps at TT),
+and ends on a register that the partition's early clock pin makes capture early. The port paths now agree within
+4 ps, since the flat session counts the port budgets from the mean of the top's own registers, as the top's
+session does. The between-engines paths run on ``ring_clk`` with more than 8 ns of slack, so their larger
+difference costs nothing.
 
 Supply
 ------
@@ -365,22 +313,22 @@ carries it down to the partitions and to the strip:
      - width / pitch (um)
      - role
    * - M9, vertical
-     - 1.6 / 21.6, VDD and VSS 0.8 um apart
+     - 1.6 / 5.4, VDD and VSS 1.1 um apart
      - supply pins of the macro, fed from the bumps
    * - M8, horizontal
-     - 1.6 / 21.6, VDD and VSS 0.8 um apart
-     - spreads the supply under M9
+     - 1.6 / 5.4, VDD and VSS 1.1 um apart
+     - spreads the supply under M9, VDD straps over the partitions' M6 VDD pins
    * - M7, vertical
-     - 0.288 / 10.8
+     - 0.544 / 10.79, one pair centred over each partition's middle
      - crosses the partitions and drops onto their M6 supply pins
    * - M5, M6
      - 0.12 and 0.288 / 5.4
-     - straps over the strip and the channels, stopping 1.08 um short of the partitions' south and north edges
+     - straps over the strip and the channels, stopping 1.08 um short of the partitions' south, west and east edges
    * - M1, M2
      - rails on every row
      - standard cells in the strip and the channels
 
-Each pair of M8 and M9 stripes takes 4.0 um of every 21.6 um. The macro's signals stop at M7, so M8 and M9 hold
+Each pair of M8 and M9 stripes takes 4.3 um of every 5.4 um, and doc/floorplan_notes.rst derives the grid. The macro's signals stop at M7, so M8 and M9 hold
 nothing else.
 
 Bump array
@@ -388,8 +336,7 @@ Bump array
 
 The top's IR drop is computed with the macro fed from an area array of bumps, not from its whole M9 grid. The
 array is written from the top's final DEF into signoff/warta_ufd.power.toml by ``make power-sources``
-(scripts/bump_sources.py). On the final DEF of runs/top-route-4.rst it writes the file in the repository again
-unchanged.
+(scripts/bump_sources.py), here from the final DEF of runs/top-route-5.rst.
 
 .. list-table::
    :header-rows: 1
@@ -401,11 +348,9 @@ unchanged.
    * - pitch
      - 43.2 um in x, 45.0 um in y
    * - bump centres
-     - x = 5.36 + 43.2 j (j = 0 to 14), y = 30.33 + 45 i (i = 0 to 5), VDD where i + j is even
+     - x = 7.857 + 43.2 j (j = 0 to 14), y = 30.33 + 45 i (i = 0 to 5), VDD where i + j is even
    * - pad
-     - 16 um, feeding its own net's M9 stripe under it at nine points 2 um apart
-   * - column placement
-     - each column over every second VDD and VSS pair of M9 stripes
+     - 16 um, feeding every M9 stripe of its own net under it at points 2 um apart (1,188 points a net)
 
 The sources sit on the M9 stripes, so the IR figures cover the drop inside the macro from M9 down to the cells.
 The bumps' and the package's own drop are outside them.
@@ -431,18 +376,20 @@ its last whole sign-off run and holds the sum to 3% of the supply.
      - the sign-off run of runs/engine-route-4.rst, with typical SRAM power (estimate)
    * - ``warta_ufd``
      - 2
-     - 8.71
-     - 10.28
-     - the sign-off run of runs/top-route-4.rst, worst inside ``u_engine5`` (runs/reports/top_signoff.txt)
+     - 1.72
+     - 1.74
+     - the sign-off run of runs/top-route-5.rst, worst at the middle of ``u_engine7`` (VDD) and ``u_engine6`` (VSS)
+       (runs/reports/top_signoff.txt)
    * - sum
      - 3
-     - 9.22
-     - 10.62
-     - ``make ir-sum``, which fails
+     - 2.23
+     - 2.08
+     - ``make ir-sum``
 
-The top's drop is not explained yet (see Known limits). Power is estimated at 61.6 mW for one engine
-(runs/engine-route-4.rst) and at 496.2 mW for the routed top with its eight engines (runs/top-route-4.rst,
-runs/signoff.csv), both on typical SRAM views.
+The drop analysis at the top draws each partition's current from the middle of its M6 supply pins, so the top's
+figure is the drop to those points and an estimate of its share; the partition's own run covers the rest. Power is
+estimated at 61.6 mW for one engine (runs/engine-route-4.rst) and for the routed top with its eight engines in
+runs/signoff.csv, both on typical SRAM views.
 
 Resets
 ------
@@ -508,7 +455,7 @@ repeaters only. Every chain holds flops of one clock, so no lockup latch is need
      - 207 (the same run)
 
 The routed top holds 44,311 scan flops on its 180 chains, with none broken and none off a chain
-(runs/top-route-4.rst, runs/reports/top_scan_shift.txt), and the longest chain has 256 flops against the 300
+(runs/top-route-5.rst, runs/reports/top_scan_shift.txt), and the longest chain has 256 flops against the 300
 allowed.
 
 In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. Every clock gate takes ``scan_en`` as its
@@ -517,10 +464,12 @@ any phase (the scan-shift simulation puts ``ring_clk`` a quarter period behind `
 drives the next SI from its inverting output, so a chain with an odd number of flops delivers its data inverted.
 The scan-shift simulation (``make scan-shift-ufd_engine`` and ``make scan-shift-warta_ufd``, tb/scan/) shifts a
 pattern through every chain of the final netlist and checks its length and inversion. All 20 chains of the engine
-pass (runs/engine-route-4.rst), and all 180 of the routed top (runs/top-route-4.rst).
+pass (runs/engine-route-4.rst), and all 180 of the routed top (runs/top-route-5.rst).
 
 A shift leaves every register at an arbitrary value, so both domains are reset before functional use, in the
-order given above. The bench's ``scan_reset`` test lowers ``core_rst_n`` while ``scan_en`` is still high. The
+order given above. Scan flops load their scan input while ``scan_en`` is high, so the reset acts from the first
+edge after ``scan_en`` falls, and the outputs mean nothing before it. The bench's ``scan_reset`` test lowers
+``core_rst_n`` while ``scan_en`` is still high and judges the outputs from the third edge after it falls. The
 block has no capture-mode constraints and no test patterns.
 
 Register ring
@@ -536,33 +485,19 @@ Known limits
 
 signoff/pending lists every open miss with its figure. For the chip these matter:
 
-- Detailed routing of the top leaves 104 markers, shorts on M2 to M6 and 11 LVS shorts of ring nets, every one at
-  the east edges of ``u_engine0`` to ``u_engine2`` and ``u_engine4`` to ``u_engine6``, where the ring's output pins
-  lie on M4. The partitions' macro grid keeps its 1.08 um halo on the south and north edges only, so the top's
-  straps reach these edges. The same halo on all four edges restarts the top from its grid stage
-  (runs/top-route-4.rst).
-- The top misses hold by 0.46 ps at FF on one endpoint into ``u_edge_port.skid_data[65]``, in both modes. The ECO
-  stage's hold swaps took it from -4.71 ps and found no slower flavour left on the path.
-- The ECO stage repairs hold in the functional mode with the scan enable free. The shift mode's own budgets count
-  from a different register mean (clock gates open), which the stage does not see.
-- 102 pins of the top are over the 320 ps slew limit at SS, worst 427.6 ps at ``_19941_/Y``. The repair runs
-  against estimated wires, and the routed wires are longer.
-- Flat timing misses setup by 49.9 ps at SS on 70 paths from the north link stages into the partitions, which
-  neither level's own timing sees (see Timing with the views). It misses hold by 10.9 ps at FF on 37 port paths
-  from ``edge_ready`` and by 0.5 ps inside the top, and by 2.8 ps on one port path in shift mode
-  (runs/reports/flat_timing_*.txt).
-- After detailed routing the ``core_clk`` partition pins spread from 210.2 to 250.7 ps at SS, wider than on the
-  global routes the tree was balanced on, so the latest is 5.7 ps over the 245 ps pin budget. The top's registers
-  skew by 90.9 ps at SS and 85.8 ps at FF against 80 (runs/reports/top_clocks.txt).
-- The crossing skew is 130.8 ps at SS against 100 (96.1 ps at FF), from the ``g_link[0].u_edge_link.in_ready``
-  clock gate, whose clock pin slews 102.3 ps at TT. 25 link-stage clock pins are over the 60 ps clock slew limit at
-  TT (runs/reports/top_clocks_flat.txt, runs/reports/top_signoff.txt).
-- The top's IR drop is 8.71% (VDD) and 10.28% (VSS) against 2%, worst inside ``u_engine5``. The bump points match
-  the final DEF and the top joins the partitions' M6 grid, so the cause lies in the top's M7 to M9 grid over the
-  partitions and is not yet found.
-- The gate-level test ``scan_reset`` fails on the top's final netlist with every seed (``syn_ready`` is high 1,904
-  core cycles after the core reset is released, after a scan shift). The other 23 gate-level items pass, and the
-  failure is not yet diagnosed.
+- Detailed routing of the top leaves 70 markers and 6 LVS shorts, 60 of the markers at the east edges of
+  ``u_engine0`` to ``u_engine2`` and ``u_engine4`` to ``u_engine6``, between a top net and the partition, where
+  the ring's output pins lie on M4 inside the partition's bloated obstructions (runs/top-route-5.rst).
+- 81 pins of the top are over the 320 ps slew limit at SS, worst 417.8 ps, and some partition inputs are over
+  their 80 ps limit, worst ``u_engine7/syn_data[121]`` at 149 ps (TT).
+- Flat timing misses setup by 45.5 ps at SS on 70 paths from ``g_link[7].u_syn_link.out_data[121]`` into
+  ``u_engine7``, and hold by 0.7 ps at FF on one path into ``g_link[2].u_edge_link.skid_data[21]``
+  (runs/reports/flat_timing_*.txt). Shift mode is met at SS and FF.
+- After detailed routing the ``core_clk`` partition pins spread from 217.6 to 264.4 ps at SS, wider than at the
+  tree stage the balance used, so the latest is 19.4 ps over the 245 ps pin budget. The top's registers skew by
+  130.8 ps at SS and 123.2 ps at FF against 80, and the crossing skew is 133.0 ps at SS and 111.6 ps at FF against
+  100 (runs/reports/top_clocks.txt, runs/reports/top_clocks_flat.txt). 32 link-stage clock pins below the stages'
+  clock gates are over the 60 ps clock slew limit at TT, worst 104.5 ps (runs/reports/top_signoff.txt).
 - The expansion rate on a long list is 0.677 against one expansion a cycle, after three attempts
   (runs/expansion-rate-1.rst, runs/expansion-rate-2.rst), and the bank read ports limit it now. On the workload the
   engine averages 0.387 expansions a cycle and 380 cycles a window against at most 800.

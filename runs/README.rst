@@ -241,6 +241,16 @@ stood that hour; their records say which RTL they read.
      - 0
      - 104 router markers; DRC judged rules pass
      - 3,958
+   * - top-route-5
+     - ba79f74, on engine-route-4's engine
+     - warta_ufd
+     - GDS, whole sign-off run, flat timing and clock reports
+     - +4.7 (top, extracted); -45.5 flat
+     - 0 (top); -1,726 flat
+     - +1.1 (FF, top); -0.7 flat
+     - 0
+     - 70 router markers; DRC see the record
+     - 4,179
    * - mutants-3
      - 3226d71 (RTL of 766b454)
      - warta_ufd
