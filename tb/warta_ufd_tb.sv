@@ -1286,6 +1286,7 @@ module warta_ufd_tb;
   // at most.
   task automatic test_dense();
     window_case burst [$];
+    int exposing [3] = '{1, 5, 9};        // seeds 196 and 403 at R = 4, 193 at R = 6
     load_cases("dense");
     sort_loaded();
     extra = loaded;
@@ -1296,6 +1297,12 @@ module warta_ufd_tb;
     check_counters("after dense windows");
     queue_windows(burst);
     check_counters("after merge bursts");
+
+    // Three of the bursts hold a ready union with U1 empty on their own, so each of them runs in every engine.
+    foreach (exposing[k])
+      for (int e = 0; e < ENGINES; e++) send_steered(burst[exposing[k]], e);
+    check_counters("after merge bursts in every engine", 0);
+    set_mask(16'h00ff);
   endtask
 
   task automatic test_full();
