@@ -261,3 +261,13 @@ stood that hour; their records say which RTL they read.
      - -
      - -
      - -
+   * - mutants-4
+     - 62c88f9 (bench), RTL of 766b454
+     - warta_ufd
+     - sign-off mutant check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

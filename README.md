@@ -53,7 +53,7 @@ that touches an SRAM is an estimate.
 | static IR drop, partition / top / sum | 1% / 2% / 3% | engine 0.51% VDD, 0.34% VSS; top 1.72% VDD, 1.74% VSS (8.71% and 10.28% in runs/top-route-4.rst); sum 2.23% / 2.08% (`make ir-sum`) (estimates, typical SRAM power) | runs/reports/engine_signoff.txt, runs/reports/top_signoff.txt |
 | engine power on the workload | | 61.6 mW (estimate) | runs/signoff.csv |
 | coverage, lines / branches | 90% | 100% / 99.8% at both levels | `make bench` |
-| mutants caught, all / control | 85% / 70% | 90% / 85% (top, sign-off run of runs/top-route-5.rst), 93% / 80% (engine); survivors argued in runs/mutants-3.rst | `make bench` |
+| mutants caught, all / control | 85% / 70% | 90% / 90% (top, runs/mutants-4.rst), 93% / 80% (engine); survivors argued in runs/mutants-3.rst | `make bench` |
 
 The specification's cell counts are estimates. The engine's 24,000 is not reached at the smallest accepted
 forwarding depth, so the planned size of an engine is its synthesized size; doc/plan.rst gives it by unit and says
@@ -70,7 +70,8 @@ Closed:
   failing run in its commit (the find unit's checks, the streamer's odd last address, and the window offer and root
   find for the expansion rate, runs/expansion-rate-2.rst). The twelve bench runs pass on both levels, with coverage
   and mutants, in CI. The dense run also sends merge bursts that hold a ready union with U1 empty (tests/cases/
-  merge_burst.hex); they catch the top's mutant 98 when it is applied to every engine by hand.
+  merge_burst.hex), and the three that expose it run in every engine, so sign-off's draw now catches the top's
+  mutant 98 (runs/mutants-4.rst).
 - Own checks: scan shift simulation, four-state reset simulation in Icarus, the long-list expansion rate, target
   report, clock report, flat timing, the IR sum, the assembled GDS check and the correlation of the partition's
   views against flat timing, each seen to fail on a bad input.
