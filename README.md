@@ -24,8 +24,9 @@ signoff/pending. No clean-checkout `make signoff` and no release have been run.
 The engine's figures come from runs/engine-route-4.rst and its passing sign-off run (runs/reports/engine_signoff.txt,
 runs/signoff.csv). The top's come from the build of runs/top-route-5.rst, whose stage inputs are those of commit
 ba79f74, with its sign-off run (runs/reports/top_signoff.txt) and own checks (runs/reports/top_*.txt,
-runs/reports/flat_timing_*.txt); the later commits change documents, records, pending rows and the bump points that
-`make power-sources` wrote from that build. The SRAM views are typical-only, so every timing, power and IR figure
+runs/reports/flat_timing_*.txt); the later commits change documents, records, pending rows, the bump points that
+`make power-sources` wrote from that build, and the bench (62c88f9), which is no stage input. The engine's whole
+sign-off run predates the bench's merge bursts; CI runs the new bench, coverage and mutants at both levels. The SRAM views are typical-only, so every timing, power and IR figure
 that touches an SRAM is an estimate.
 
 | target (specification) | limit | measured | source |
@@ -100,8 +101,8 @@ Open (signoff/pending lists every miss with its figure):
 - Top clock tree after detailed routing: the `core_clk` partition pins spread from 217.6 to 264.4 ps at SS (250.9 to
   265.4 ps on the tree stage's balance), 19.4 ps over the 245 ps pin budget; the top's own registers skew by
   130.8 ps at SS against 80; crossing skew 133.0 ps at SS against 100, from a link stage's `in_ready` register; and
-  clock slew 104.5 ps at TT on 32 link-stage clock pins below the stages' clock gates. Balancing on global routes
-  does not hold through detailed routing (review case U1).
+  clock slew 104.5 ps at TT on 32 link-stage clock pins below the stages' clock gates. A balance made before detailed
+  routing does not hold through it (review case U1).
 - The expansion rate is 0.677 on the long list against one, after three attempts (runs/expansion-rate-1.rst,
   runs/expansion-rate-2.rst); the bank read ports limit it now.
 - Each engine's flag-clear toggle is reset only when `core_rst_n` is released after `ring_rst_n` (doc/interface.rst,
