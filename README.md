@@ -109,6 +109,8 @@ Open (signoff/pending lists every miss with its figure):
   Resets); with the other order a four-state simulation keeps the flags unknown after their first error.
 - The reset simulation runs on the RTL as Yosys elaborates it, because Icarus 13 cannot parse the RTL's unpacked
   array parameters, enum casts and some packed-array selects; it covers power-on reset only.
+- The top's sign-off run of runs/top-route-5.rst, gate-level simulation included, used the bench of 001a508. The
+  steered bursts of 62c88f9 have run at RTL only (bench, mutants and coverage in CI), not on the netlists.
 - The top's gate-level run simulates the engines from their RTL, because the partition has no gate-level model in
   signoff/warta_ufd.toml; the engine's netlist is simulated only in the engine's own gate-level run.
 - The drop analysis at the top draws each partition's current from the middle of its M6 supply pins, so the top's
