@@ -5,6 +5,8 @@ set tap_buffer BUFx12f_ASAP7_75t_SL
 set tap_fanout 24                         ;# ungated registers behind one tap
 set tap_gap 30000                         ;# dbu; a wider gap along the strip starts a new tap group
 set gate_fanout_split 32
+set leaf_cluster_diameter 20              ;# um
+set leaf_cluster_size 12
 set gate_master_small ICGx2_ASAP7_75t_SL
 set gate_master_large ICGx4_ASAP7_75t_SL
 
@@ -106,8 +108,13 @@ detailed_placement
 
 # SUBTREES
 # The tree builder splits -clk_nets on spaces, so names with escaped brackets must not be braced as list elements.
+# A link stage's gated registers stretch along the strip, and the default clusters left leaf nets of eight sinks
+# across 65 um behind g_link[4].u_edge_link's output gate (104.5 ps of clock slew at TT in runs/top-route-5.rst, limit
+# 60), so leaf clusters are bounded in diameter and size.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -clk_nets [join $subtree_nets " "]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_max_diameter $leaf_cluster_diameter -sink_clustering_size $leaf_cluster_size \
+  -clk_nets [join $subtree_nets " "]
 set_propagated_clock [all_clocks]
 
 detailed_placement -max_displacement {30 50}

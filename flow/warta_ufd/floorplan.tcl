@@ -41,11 +41,15 @@ for {set index 0} {$index < 2 * $partition_columns} {incr index} {
   lappend keepouts [list $x $y [expr {$x + $partition_width}] [expr {$y + $partition_height}]]
 }
 
-# The grid's rails and straps stop short of the partitions' pin edges (pdn.tcl), so the rows stop with them.
+# The grid's rails and straps stop short of the partitions' pin edges (pdn.tcl), so the rows stop with them. The rows
+# also stop short of the west and east edges: a repair buffer that abutted an east edge beside the ring outputs left
+# the router no way to its pins or to the partition's M4 pins but through the partition's obstructions, which made
+# 60 of the 70 markers and all 6 shorts of runs/top-route-5.rst.
 set row_keepouts {}
 foreach box $keepouts {
   lassign $box x0 y0 x1 y1
-  lappend row_keepouts [list $x0 [expr {$y0 - $partition_pdn_halo}] $x1 [expr {$y1 + $partition_pdn_halo}]]
+  lappend row_keepouts [list [expr {$x0 - $partition_row_halo}] [expr {$y0 - $partition_pdn_halo}] \
+    [expr {$x1 + $partition_row_halo}] [expr {$y1 + $partition_pdn_halo}]]
 }
 cut_rows_around $row_keepouts $min_row_width
 

@@ -1,8 +1,9 @@
 # REPAIR AFTER THE TREE
 set hold_margin 10                        ;# flat timing reads a block's hold a few ps worse than alone
 set hold_buffer_limit 25                   ;# per cent of instances; the link stages face the partitions across short wires
-# Repeaters at most 200 um apart and 20% margin on slew and load, derived in doc/floorplan_notes.rst.
-set repair_design_args {-max_wire_length 200 -slew_margin 20 -cap_margin 20}
+# Repeaters at most 100 um apart and 20% margin on slew and load, derived in doc/floorplan_notes.rst from the
+# partitions' 80 ps input limit (a 184 um wire into u_engine7/syn_data[121] slewed 120 ps in runs/top-route-5.rst).
+set repair_design_args {-max_wire_length 100 -slew_margin 20 -cap_margin 20}
 
 # GLOBAL ROUTE REPAIR
 set route_setup_margin 0

@@ -25,6 +25,7 @@ set strip_height 36.0                     ;# sized by the link buses' horizontal
 set core_margin 2.16
 set min_row_width 6.0
 set partition_pdn_halo 1.08               ;# rows and straps stop short of the partitions' south and north edges
+set partition_row_halo 1.08               ;# rows stop short of the partitions' west and east edges
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layers {M2 M7}
