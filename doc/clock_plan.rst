@@ -376,7 +376,15 @@ Open points
 
 - U1. The balance rests on placement and global routes, and detailed routing moved the partition pins by up to
   33 ps in both builds routed so far. The fallback is to route the clock nets in detail first and balance on their
-  extraction.
+  extraction. A scratch timing of the routed database of runs/top-route-5.rst at SS, once on its extraction and
+  once on the placement estimate, puts the differences on a few stages rather than spread along the paths: the
+  node ``clktree_core_clk_0_1`` (shared by ``u_engine1`` and ``u_engine5``) is 15.6 ps slower routed, the leaf
+  buffer of ``u_engine7`` 20.1 ps faster and the delay buffer ``clkdelay_core_clk_9_0`` of ``u_engine6`` 15.4 ps
+  faster, while the root stages agree within 5 ps. The balance's global routes hold only the clock nets, and the
+  global-route stage routes those nets again among all the others, so the balance never sees the layers that they
+  end on; this is the likely cause, not yet tested. A post-route balance by same-footprint flavour swaps on the
+  partitions' own delay and leaf buffers would equalize the pins, but cannot bring the latest pin (264.4 ps at SS)
+  under the 245 ps budget, which needs a faster trunk: its BUFx12f stages take 40 to 50 ps each.
 - U4. The groups stay over the 20 ps bound. Aiming each group from its slack on both sides, with the BUFx2 as a
   fine step only, is the planned change.
 - U5. The port stages are aimed at the partitions' mean, which only the link stages need, and the late clock takes

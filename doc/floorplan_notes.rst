@@ -286,10 +286,17 @@ final grid, so most of what remains is the path from a partition's pin middles t
 
 The partitions' macro grid has a halo of 1.08 um (four rows) on their south, west and east edges, so the top's
 rails, M5 and M6 straps and their vias stop that far from the engine's M5 signal pins on the south edge and its M4
-ring pins on the west and east edges, and the rows are cut back with them. With no halo the M5 straps ended against
-the south row's pin edge, and detailed routing left 98 markers and a short there (runs/top-route-2.rst). With the
-halo on the south and north edges only, 104 markers and 11 shorts stayed at the east edges (runs/top-route-4.rst).
+ring pins on the west and east edges. With no halo the M5 straps ended against the south row's pin edge, and
+detailed routing left 98 markers and a short there (runs/top-route-2.rst). With the halo on the south and north
+edges only, 104 markers and 11 shorts stayed at the east edges (runs/top-route-4.rst).
 Four rows leave the router room for a via from each pin to the next layer beside a strap end.
+
+With the grid halo on all four edges, 60 of 70 markers and all 6 shorts still stood at the east edges facing a
+neighbour (runs/top-route-5.rst). Their sources were a top net and the partition's obstruction, and the nets
+belonged to repair buffers placed against the edge (``wire21185`` 0.03 um and ``wire20712`` 0.11 um from it)
+beside the ring outputs, so the router reached those buffers' pins, and the ring pins beside them, through the
+obstructions. The rows had been cut back only on the south and north edges. They now also stop 1.08 um short of
+the west and east edges (``partition_row_halo``), the same as the grid.
 The north edge has no pins and keeps half the halo, because a full one leaves a sliver below the core's edge that
 no strap reaches.
 
@@ -300,9 +307,15 @@ The top's long nets are the link buses from the strip to the north row and the r
 On the flow's signal wire (32 ohm and 0.173 fF a um) 200 um has an RC product of 222 ps and 300 um of 500 ps. The
 slew at the far end of such a line is about 0.9 RC on top of the driver's own, so near 200 ps at 200 um and 450 ps
 at 300 um, against the 320 ps limit, and 300 um also carries 52 fF of wire.
-The top's repair therefore puts repeaters at most 200 um apart (``-max_wire_length 200``) and keeps 20% margin on
-slew and load, because the routed wires come out longer than the placement estimate. The routed top of
-runs/top-route-2.rst had 591 pins over the slew limit and a 95.8 fF load against 92.2 fF with no such limit.
+The top's repair put repeaters at most 200 um apart (``-max_wire_length 200``) and keeps 20% margin on slew and
+load, because the routed wires come out longer than the placement estimate. The routed top of runs/top-route-2.rst
+had 591 pins over the slew limit and a 95.8 fF load against 92.2 fF with no such limit.
+
+The partitions' inputs allow 80 ps (below), and 200 um is too far for that: in runs/top-route-5.rst a BUFx16f
+drove ``u_engine7/syn_data[121]`` over 184 um of routed wire at 120.5 ps (SS), and a partition output drove 103 um
+to ``place15299/A`` at 417.8 ps. At 100 um the line's RC is 55 ps by the figures above, or about 50 ps of slew at
+the far end on top of the driver's own, which leaves the 64 ps that the margin allows under 80. The top's repair
+therefore puts repeaters at most 100 um apart (``-max_wire_length 100``).
 
 The partition's timing views are written with ideal input edges and scalar arcs, so they cannot see a slow edge
 at a partition input. In runs/top-route-4.rst an INVx2 in the strip drove ``u_engine5``'s syndrome inputs across

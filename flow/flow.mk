@@ -5,6 +5,8 @@ STAGE := flow/lib/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 LEVELS := ufd_engine warta_ufd
 BLOCKS_warta_ufd := ufd_engine
+# A level's own step after the ECO stage's data swaps, in the same stage: the top's clock balance on the routed database.
+ECO_AFTER_warta_ufd := flow/warta_ufd/balance.tcl
 
 ufd_engine_RTL ?= $(shell cd $(FLOW_ROOT) && $(PYTHON) flow/lib/design_files.py ufd_engine)
 warta_ufd_RTL ?= $(shell cd $(FLOW_ROOT) && $(PYTHON) flow/lib/design_files.py warta_ufd)
@@ -48,7 +50,8 @@ $(call stage_rule,$(1),cts,place,4_cts.odb,flow/stages/cts_tree.tcl flow/stages/
   sh -c '$(OPENROAD) flow/stages/cts_tree.tcl && $(OPENROAD) flow/stages/cts.tcl')
 $(call stage_rule,$(1),groute,cts,5_groute.odb,flow/stages/groute.tcl flow/lib/clock.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc,$(OPENROAD) flow/stages/groute.tcl)
 $(call stage_rule,$(1),route,groute,5_route.odb,flow/stages/route.tcl flow/$(1)/route.tcl,$(OPENROAD) flow/stages/route.tcl)
-$(call stage_rule,$(1),eco,route,5_eco.odb,flow/stages/eco.tcl flow/stages/extract.tcl flow/lib/clock.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc,$(OPENROAD) flow/stages/eco.tcl)
+$(call stage_rule,$(1),eco,route,5_eco.odb,flow/stages/eco.tcl flow/stages/extract.tcl flow/lib/clock.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(ECO_AFTER_$(1)),\
+  $(if $(ECO_AFTER_$(1)),sh -c '$(OPENROAD) flow/stages/eco.tcl && $(OPENROAD) $(ECO_AFTER_$(1))',$(OPENROAD) flow/stages/eco.tcl))
 $(call stage_rule,$(1),final,eco,6_final.odb,flow/stages/final.tcl flow/lib/clock.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc,$(OPENROAD) flow/stages/final.tcl)
 $(call stage_rule,$(1),gds,final,6_final.gds,scripts/def2gds.py $(foreach block,$(BLOCKS_$(1)),build/$(block)/6_final.gds),\
   $(PYTHON_EXE) scripts/def2gds.py --def build/$(1)/6_final.def --top $(1) --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
