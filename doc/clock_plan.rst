@@ -258,13 +258,13 @@ register mean runs 24.2 ps later than the views' latency at SS (256.4 against 23
 Top figures
 -----------
 
-The top of runs/top-route-5.rst, built on that engine, is routed to GDS. On the routed top the flat insertion delay
-is 562.5 ps at SS to the partitions' flops and SRAM pins (382.8 ps at FF), 579.1 ps to the top's own flops and
-469.4 ps on ``ring_clk``, all within 595 ps. The crossing skew is 133.0 ps at SS and 111.6 ps at FF against 100,
-worst from a link stage's ``in_ready`` register into ``u_engine6`` at SS. The ``core_clk`` partition pins reach
-264.4 ps, 19.4 ps over their 245 ps budget, and the top's own registers skew by 130.8 ps at SS against 80
-(runs/reports/top_clocks.txt and top_clocks_flat.txt). The tree stage's figures follow, then the routed ones per
-partition.
+The top of runs/top-route-6.rst, built on that engine, is routed to GDS. On the routed top the flat insertion delay
+is 557.0 ps at SS to the partitions' flops and SRAM pins (375.8 ps at FF), 579.7 ps to the top's own flops and
+462.5 ps on ``ring_clk``, all within 595 ps. The crossing skew is 121.4 ps at SS and 101.6 ps at FF against 100,
+worst from ``u_engine0``'s ``edge_valid`` register to the link stage's output gate at SS. The ``core_clk``
+partition pins reach 258.9 ps, 13.9 ps over their 245 ps budget, and the top's own registers skew by 114.5 ps at SS
+against 80 (runs/reports/top_clocks.txt and top_clocks_flat.txt). The tree stage's figures follow, then the routed
+ones per partition.
 
 .. list-table:: Top clock figures at the tree stage (ps)
    :header-rows: 1
@@ -277,10 +277,10 @@ partition.
      - 78.6 / 54.2
    * - partition clock pins at SS, min to max
      - 250.9 to 265.4
-     - 381.6 to 385.0
+     - 382.6 to 389.1
    * - partition clock pins at FF, min to max
      - 159.3 to 166.6
-     - 240.5 to 256.3
+     - 242.2 to 257.2
    * - latest pin plus the engine's latest sink, SS (estimate)
      - 585.3 (265.4 + 319.9)
      - 490.5 (385.0 + 105.5)
@@ -295,23 +295,29 @@ arrivals with the SDC's driving cell, so they err late.
    * - quantity
      - value
    * - setup / hold after the tree's repair, placement estimate
-     - +10.1 / +9.6 (290 hold buffers)
+     - +9.6 / +9.6 (290 hold buffers)
    * - setup at SS before repair on global routes
-     - -172.5 (the bounded path from ``core_rst`` into the ring master's status synchronizer)
+     - -116.4 (the bounded path from ``core_rst`` into the ring master's status synchronizer)
    * - hold at FF before repair on global routes
-     - -83.4 on 1,153 endpoints (worst into ``g_link[4].u_edge_link.out_data[29]``)
+     - -86.5 on 1,541 endpoints (worst into ``g_link[4].u_edge_link.out_data[26]``)
    * - setup at SS / hold at FF after repair on global routes
-     - +0.4 / -1.1 (one endpoint)
-   * - setup at SS / hold at FF after the ECO stage, extracted
-     - +6.2 / +1.1
+     - +0.1 / -11.3 (RSZ-0064)
+   * - setup at SS / hold at FF after routing, extracted
+     - -24.9 (five endpoints) / +5.0
+   * - setup at SS / hold at FF after the ECO stage's swaps and clock balance, extracted
+     - +2.4 / +5.0
    * - global routing overflow
      - 0
 
 The pins come from ``make clocks-warta_ufd`` on the routed top, which lists every partition clock pin under its own
 clock, and the register means from ``make clocks-flat`` (runs/reports/top_clocks.txt and top_clocks_flat.txt, both
-on the build of runs/top-route-5.rst). After detailed routing the pins spread over 46.8 ps at SS, against 14.5 ps
-at the tree stage that the balance used (U1). ``u_engine7`` came out 47.8 ps earlier than the latest pin, and its
-registers then capture the link stage's data early, which is part of the flat setup miss into that partition.
+on the build of runs/top-route-6.rst). Detailed routing spread the pins over 34.5 ps at SS (222.4 to 256.9 ps),
+against 14.5 ps at the tree stage that the balance used (U1). The ECO stage then balances them on the extracted
+routes (``flow/warta_ufd/balance.tcl``): clock cells that drive only partition pins take the next slower flavour
+while no pin passes the latest and the partitions' pins keep their setup and hold. Its 21 swaps left the pins at
+243.3 to 258.9 ps (15.6 ps); ``u_engine7`` stays 13.6 ps early, because its own two buffers reached RVT. The balance
+cannot bring the latest pin earlier, and it leaves the top's registers alone, since the port budgets follow their
+mean.
 
 .. list-table:: Clock arrival per partition, routed top (ps)
    :header-rows: 1
@@ -324,67 +330,67 @@ registers then capture the link stage's data early, which is part of the flat se
      - register mean, FF
    * - ``u_engine0``
      - south
-     - 248.4
-     - 177.0
-     - 482.9
-     - 332.5
+     - 258.9
+     - 171.1
+     - 493.5
+     - 326.5
    * - ``u_engine1``
      - south
-     - 264.4
-     - 190.6
-     - 499.0
-     - 346.1
+     - 256.9
+     - 183.0
+     - 491.4
+     - 338.5
    * - ``u_engine2``
      - south
-     - 247.3
-     - 174.5
-     - 481.9
-     - 330.0
+     - 256.9
+     - 178.6
+     - 491.5
+     - 334.1
    * - ``u_engine3``
      - south
-     - 230.2
-     - 159.9
-     - 464.6
-     - 315.1
+     - 255.7
+     - 169.7
+     - 490.6
+     - 324.9
    * - ``u_engine4``
      - north
-     - 235.4
-     - 173.3
-     - 470.7
-     - 329.3
+     - 251.2
+     - 182.8
+     - 486.7
+     - 338.6
    * - ``u_engine5``
      - north
-     - 251.4
-     - 186.6
-     - 485.7
-     - 341.9
+     - 258.6
+     - 184.0
+     - 493.5
+     - 339.2
    * - ``u_engine6``
      - north
-     - 235.1
-     - 171.3
-     - 469.4
-     - 326.6
+     - 258.6
+     - 182.0
+     - 493.1
+     - 337.1
    * - ``u_engine7``
      - north
-     - 217.6
-     - 156.7
-     - 452.9
-     - 312.7
+     - 243.3
+     - 169.2
+     - 478.9
+     - 324.8
 
 Open points
 -----------
 
 - U1. The balance rests on placement and global routes, and detailed routing moved the partition pins by up to
-  33 ps in both builds routed so far. The fallback is to route the clock nets in detail first and balance on their
-  extraction. A scratch timing of the routed database of runs/top-route-5.rst at SS, once on its extraction and
-  once on the placement estimate, puts the differences on a few stages rather than spread along the paths: the
-  node ``clktree_core_clk_0_1`` (shared by ``u_engine1`` and ``u_engine5``) is 15.6 ps slower routed, the leaf
-  buffer of ``u_engine7`` 20.1 ps faster and the delay buffer ``clkdelay_core_clk_9_0`` of ``u_engine6`` 15.4 ps
-  faster, while the root stages agree within 5 ps. The balance's global routes hold only the clock nets, and the
-  global-route stage routes those nets again among all the others, so the balance never sees the layers that they
-  end on; this is the likely cause, not yet tested. A post-route balance by same-footprint flavour swaps on the
-  partitions' own delay and leaf buffers would equalize the pins, but cannot bring the latest pin (264.4 ps at SS)
-  under the 245 ps budget, which needs a faster trunk: its BUFx12f stages take 40 to 50 ps each.
+  33 ps in each of the three builds routed so far. A scratch timing of the routed database of runs/top-route-5.rst
+  at SS, once on its extraction and once on the placement estimate, puts the differences on a few stages rather
+  than spread along the paths: the node ``clktree_core_clk_0_1`` (shared by ``u_engine1`` and ``u_engine5``) is
+  15.6 ps slower routed, the leaf buffer of ``u_engine7`` 20.1 ps faster and the delay buffer
+  ``clkdelay_core_clk_9_0`` of ``u_engine6`` 15.4 ps faster, while the root stages agree within 5 ps. The balance's
+  global routes hold only the clock nets, and the global-route stage routes those nets again among all the others,
+  so the balance never sees the layers that they end on; this is the likely cause, not yet tested. Since
+  runs/top-route-6.rst the ECO stage balances the pins again on the extracted routes (15.6 ps of spread left),
+  but that cannot bring the latest pin (258.9 ps at SS) under the 245 ps budget, which needs a faster trunk: its
+  BUFx12f stages take 40 to 50 ps each. The top's registers keep the tree stage's aim and skew by 114.5 ps.
 - U4. The groups stay over the 20 ps bound. Aiming each group from its slack on both sides, with the BUFx2 as a
   fine step only, is the planned change.
 - U5. The port stages are aimed at the partitions' mean, which only the link stages need, and the late clock takes

@@ -117,8 +117,8 @@ balance per corner) against the requirements, doc/plan.rst and doc/clock_plan.rs
      - the top's routing
    * - U1. The balance rests on global routes, and in the previous build detailed routing made the north pins about 100 ps later than their global routes; if the north wire detours again in detailed routing, crossing skew reaches about 123 ps
      - serious
-     - Confirmed on the routed tops of runs/top-route-4.rst and runs/top-route-5.rst: after detailed routing the core_clk partition pins lie at 210.2 to 250.7 ps and 217.6 to 264.4 ps at SS, against 235.2 to 240.8 ps and 250.9 to 265.4 ps where they were balanced, and the top's registers skew by 90.9 ps and 130.8 ps. Open: route the clock nets in detail before the balance and balance on their extraction.
-     - clock report and flat timing on the routed top (runs/top-route-3.rst)
+     - Confirmed on the routed tops of runs/top-route-4.rst and runs/top-route-5.rst: after detailed routing the core_clk partition pins lie at 210.2 to 250.7 ps and 217.6 to 264.4 ps at SS, against 235.2 to 240.8 ps and 250.9 to 265.4 ps where they were balanced, and the top's registers skew by 90.9 ps and 130.8 ps. Since runs/top-route-6.rst the ECO stage balances the partition pins again on the extracted routes by flavour swaps (34.5 ps of spread after routing, 15.6 ps after the balance; top register skew 114.5 ps, crossing skew 121.4 ps at SS). Open: the top's registers keep the tree stage's aim, since the port budgets follow their mean, and the latest pin (258.9 ps) stays over the 245 ps budget.
+     - clock report and flat timing on the routed top (runs/top-route-3.rst to runs/top-route-6.rst)
    * - U2. The top's trees and the partitions' tree share only the pin buffer, so the 5% derate falls on about 390 ps of unshared path on every boundary path (about 39 ps of setup at SS, 25 ps of hold at FF)
      - serious
      - Done in the flow (each link stage on its partition's column node). On the routed top, flat hold across the boundary is met both ways at FF (+7.0 ps engine to top, +57.6 ps top to engine); flat setup from the top into the partitions misses by 49.9 ps at SS for another cause, the top's weak drivers on partition inputs (runs/top-route-4.rst).

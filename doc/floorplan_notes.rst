@@ -297,6 +297,15 @@ belonged to repair buffers placed against the edge (``wire21185`` 0.03 um and ``
 beside the ring outputs, so the router reached those buffers' pins, and the ring pins beside them, through the
 obstructions. The rows had been cut back only on the south and north edges. They now also stop 1.08 um short of
 the west and east edges (``partition_row_halo``), the same as the grid.
+
+That was the wrong cause: with the rows cut back, runs/top-route-6.rst left 170 markers, 164 of them within 1 um
+of an east edge. The global router's gcells are 0.57 um wide from the die's origin, and every east edge lies 0.096
+to 0.114 um short of a gcell boundary, so the gcell column holding it is 80% inside the partition, whose
+obstructions cover M1 to M6, while the router counts it as open. The shorted nets' guides drop from M7 to M2 inside
+that column. The west edges lie 0.43 to 0.45 um past a boundary, a quarter inside, and carry 3 markers. The
+partitions' origins therefore go on the gcell grid as well as on the 0.144 um track grid, that is on multiples of
+13.68 um, with a column pitch of 150.48 um and an 11.376 um channel: each west edge then sits on a gcell boundary
+and each east edge 0.024 um into its gcell. Not yet built.
 The north edge has no pins and keeps half the halo, because a full one leaves a sliver below the core's edge that
 no strap reaches.
 
@@ -316,6 +325,12 @@ drove ``u_engine7/syn_data[121]`` over 184 um of routed wire at 120.5 ps (SS), a
 to ``place15299/A`` at 417.8 ps. At 100 um the line's RC is 55 ps by the figures above, or about 50 ps of slew at
 the far end on top of the driver's own, which leaves the 64 ps that the margin allows under 80. The top's repair
 therefore puts repeaters at most 100 um apart (``-max_wire_length 100``).
+
+In runs/top-route-6.rst that made the north row's inputs worse, not better. Their nets cross the south row, 116 um
+of partition where no repeater can stand, so the spacing cannot hold there; the worst, into
+``u_engine6/syn_data[123]``, was driven across by a BUFx6f in RVT and reached 523 ps (58 pins over their limits
+at SS, against 81 before). Those nets need a strong driver at the strip's edge, sized on routed parasitics, or
+routes through the channels with repeaters in them.
 
 The partition's timing views are written with ideal input edges and scalar arcs, so they cannot see a slow edge
 at a partition input. In runs/top-route-4.rst an INVx2 in the strip drove ``u_engine5``'s syndrome inputs across

@@ -2,7 +2,7 @@ Chip integration notes
 ======================
 
 The chip takes Warta-UFD as one hard macro, ``warta_ufd``, of 620.514 x 285.660 um (177,256 um2,
-runs/top-route-5.rst, runs/reports/top_targets.txt). The macro holds the eight ``ufd_engine`` partitions in two rows
+runs/top-route-6.rst, runs/reports/top_targets.txt). The macro holds the eight ``ufd_engine`` partitions in two rows
 over a 36 um strip along its south edge, and the strip holds every top register. The chip sees two clocks, two
 reset pins, the syndrome and grown-edge links on the south edge, and the register ring and the scan ports on the
 west edge. The north and east edges carry no pins. Signals use M2 to M7 inside the macro, and M8 and M9 carry its
@@ -13,7 +13,7 @@ The macro is not signed off yet. Its figures below come from two builds, and eac
 
 - the engine of the current RTL (runs/engine-route-4.rst), routed, extracted and passed by a whole sign-off run
   (SIGNOFF PASS),
-- the top built on that engine (runs/top-route-5.rst), routed to GDS and extracted, whose sign-off run leaves the
+- the top built on that engine (runs/top-route-6.rst), routed to GDS and extracted, whose sign-off run leaves the
   items listed in signoff/pending open (runs/reports/top_signoff.txt).
 
 Where the routed top has no figure for something, we say so.
@@ -75,7 +75,7 @@ SPEF follows the netlist's names.
 
 Some views need care:
 
-- The build of runs/top-route-5.rst made the top's LEF and Liberty (``make abstract-warta_ufd``), but that top is
+- The build of runs/top-route-6.rst made the top's LEF and Liberty (``make abstract-warta_ufd``), but that top is
   not signed off, so the chip should not take them yet. Until it is, the chip times the macro from its netlist and
   SPEF with the partition's Liberty, as the top's own sign-off does, and takes its outline and pins from the GDS or
   the top's final DEF. Note that the partition's Liberty reads the top-to-engine paths optimistically (see Timing
@@ -146,10 +146,11 @@ Every port delay in the SDCs counts from the clock arrival at the block's regist
 arrival (``at_mean_arrival``, which names that register's clock pin as ``-reference_pin``). The chip's registers
 on the links must therefore be balanced to that arrival. The top's tree aims its own register groups at the
 partitions' mean register arrival, that is the partition clock pin plus the partition's register mean from its
-pin. On the routed top of runs/top-route-5.rst the partitions' register means come to 452.9 to 499.0 ps at SS and
-312.7 to 346.1 ps at FF, the top's own registers sit at 448.3 / 498.8 / 579.1 ps at SS (min / mean / max), and the
-latest engine sink is at 562.5 ps against the flat 595 ps (runs/reports/top_clocks_flat.txt). The partitions' clock
-pins spread from 217.6 to 264.4 ps at SS, 19.4 ps over the 245 ps pin budget (runs/reports/top_clocks.txt).
+pin. On the routed top of runs/top-route-6.rst the partitions' register means come to 478.9 to 493.5 ps at SS and
+324.8 to 339.2 ps at FF, the top's own registers sit at 465.2 / 507.8 / 579.7 ps at SS (min / mean / max), and the
+latest engine sink is at 557.0 ps against the flat 595 ps (runs/reports/top_clocks_flat.txt). The partitions' clock
+pins spread from 243.3 to 258.9 ps at SS after the ECO stage's balance, 13.9 ps over the 245 ps pin budget
+(runs/reports/top_clocks.txt).
 
 Port budgets
 ^^^^^^^^^^^^
@@ -234,7 +235,7 @@ Timing with the views
 
 The top's own timing and its sign-off run see each partition through its Liberty view. ``make correlation``
 (runs/reports/correlation.txt) compares the worst slack of each path class in that session with flat timing of
-both levels' netlists and SPEF on the routed top of runs/top-route-5.rst. The difference is the views' slack minus
+both levels' netlists and SPEF on the routed top of runs/top-route-6.rst. The difference is the views' slack minus
 the flat slack, so a positive difference is optimism of the views.
 
 .. list-table:: Functional mode
@@ -249,54 +250,55 @@ the flat slack, so a positive difference is optimism of the views.
    * - top to engine
      - SS
      - setup
-     - 7.8
-     - -45.5
-     - +53.3
+     - 8.8
+     - -77.2
+     - +86.0
    * - top to engine
      - SS
      - hold
-     - 136.2
-     - 128.9
-     - +7.3
+     - 134.7
+     - 127.3
+     - +7.4
    * - top to engine
      - FF
      - hold
-     - 67.8
-     - 64.4
-     - +3.4
+     - 67.1
+     - 68.6
+     - -1.5
    * - engine to top
      - SS
      - hold
-     - 38.3
-     - 25.6
-     - +12.7
+     - 77.9
+     - 64.4
+     - +13.5
    * - engine to top
+     - FF
+     - hold
+     - 13.8
+     - 7.8
+     - +6.0
+   * - port paths
+     - SS
+     - hold
+     - 35.6
+     - 36.9
+     - -1.3
+   * - port paths
      - FF
      - hold
      - 6.0
-     - -0.7
-     - +6.7
-   * - port paths
-     - SS
-     - hold
-     - 39.0
-     - 43.0
-     - -4.0
-   * - port paths
-     - FF
-     - hold
      - 7.7
-     - 9.3
-     - -1.6
+     - -1.7
 
-Paths inside the top agree exactly in every row (setup +6.2 ps at SS, hold +1.1 ps at FF).
+Paths inside the top agree exactly in every row (setup +35.8 ps at SS, hold +7.5 ps at FF).
 
 The partition's Liberty arcs are scalar and timed with ideal input edges, so the views cannot see a slow edge at a
 partition input. Every input of the views therefore carries an 80 ps slew limit, and the top's repair and sign-off
-keep to it, which took the top-to-engine difference from 97 ps (runs/top-route-4.rst) to 53 ps. The worst flat path
-still enters ``u_engine7`` through ``syn_data[121]``, one of the pins the repair left over its limit (149 ps at TT),
-and ends on a register that the partition's early clock pin makes capture early. The port paths now agree within
-4 ps, since the flat session counts the port budgets from the mean of the top's own registers, as the top's
+keep to it, which took the top-to-engine difference from 97 ps (runs/top-route-4.rst) to 53 ps
+(runs/top-route-5.rst). In runs/top-route-6.rst it is 86 ps again: the north row's inputs are driven across the south
+row, where no repeater stands, and the worst flat path enters ``u_engine6`` through ``syn_data[123]`` with a 523 ps
+edge that costs 273 ps in the partition's first buffer, which the views do not see. The port paths now agree within
+2 ps, since the flat session counts the port budgets from the mean of the top's own registers, as the top's
 session does. The between-engines paths run on ``ring_clk`` with more than 8 ns of slack, so their larger
 difference costs nothing.
 
@@ -336,7 +338,7 @@ Bump array
 
 The top's IR drop is computed with the macro fed from an area array of bumps, not from its whole M9 grid. The
 array is written from the top's final DEF into signoff/warta_ufd.power.toml by ``make power-sources``
-(scripts/bump_sources.py), here from the final DEF of runs/top-route-5.rst.
+(scripts/bump_sources.py), here from the final DEF of runs/top-route-6.rst.
 
 .. list-table::
    :header-rows: 1
@@ -378,11 +380,11 @@ its last whole sign-off run and holds the sum to 3% of the supply.
      - 2
      - 1.72
      - 1.74
-     - the sign-off run of runs/top-route-5.rst, worst at the middle of ``u_engine7`` (VDD) and ``u_engine6`` (VSS)
+     - the sign-off run of runs/top-route-6.rst, worst at the middle of ``u_engine7`` (VDD) and ``u_engine6`` (VSS)
        (runs/reports/top_signoff.txt)
    * - sum
      - 3
-     - 2.23
+     - 2.22
      - 2.08
      - ``make ir-sum``
 
@@ -455,7 +457,7 @@ repeaters only. Every chain holds flops of one clock, so no lockup latch is need
      - 207 (the same run)
 
 The routed top holds 44,311 scan flops on its 180 chains, with none broken and none off a chain
-(runs/top-route-5.rst, runs/reports/top_scan_shift.txt), and the longest chain has 256 flops against the 300
+(runs/top-route-6.rst, runs/reports/top_scan_shift.txt), and the longest chain has 256 flops against the 300
 allowed.
 
 In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. Every clock gate takes ``scan_en`` as its
@@ -464,7 +466,7 @@ any phase (the scan-shift simulation puts ``ring_clk`` a quarter period behind `
 drives the next SI from its inverting output, so a chain with an odd number of flops delivers its data inverted.
 The scan-shift simulation (``make scan-shift-ufd_engine`` and ``make scan-shift-warta_ufd``, tb/scan/) shifts a
 pattern through every chain of the final netlist and checks its length and inversion. All 20 chains of the engine
-pass (runs/engine-route-4.rst), and all 180 of the routed top (runs/top-route-5.rst).
+pass (runs/engine-route-4.rst), and all 180 of the routed top (runs/top-route-6.rst).
 
 A shift leaves every register at an arbitrary value, so both domains are reset before functional use, in the
 order given above. Scan flops load their scan input while ``scan_en`` is high, so the reset acts from the first
@@ -485,23 +487,23 @@ Known limits
 
 signoff/pending lists every open miss with its figure. For the chip these matter:
 
-- Detailed routing of the top leaves 70 markers and 6 LVS shorts, 60 of the markers at the east edges of
-  ``u_engine0`` to ``u_engine2`` and ``u_engine4`` to ``u_engine6``, between a top net and the partition, where
-  the ring's output pins lie on M4 inside the partition's bloated obstructions (runs/top-route-5.rst).
-- 81 pins of the top are over the 320 ps slew limit at SS, worst 417.8 ps, and some partition inputs are over
-  their 80 ps limit, worst ``u_engine7/syn_data[121]`` at 149 ps (TT).
-- Flat timing misses setup by 45.5 ps at SS on 70 paths from ``g_link[7].u_syn_link.out_data[121]`` into
-  ``u_engine7``, and hold by 0.7 ps at FF on one path into ``g_link[2].u_edge_link.skid_data[21]``
-  (runs/reports/flat_timing_*.txt). Shift mode is met at SS and FF.
-- After detailed routing the ``core_clk`` partition pins spread from 217.6 to 264.4 ps at SS, wider than at the
-  tree stage the balance used, so the latest is 19.4 ps over the 245 ps pin budget. The top's registers skew by
-  130.8 ps at SS and 123.2 ps at FF against 80, and the crossing skew is 133.0 ps at SS and 111.6 ps at FF against
-  100 (runs/reports/top_clocks.txt, runs/reports/top_clocks_flat.txt). 32 link-stage clock pins below the stages'
-  clock gates are over the 60 ps clock slew limit at TT, worst 104.5 ps (runs/reports/top_signoff.txt).
+- Detailed routing of the top leaves 170 markers and 10 LVS shorts, 164 of the markers at the partitions' east
+  edges, where the global router's 0.57 um gcell column holding each edge is 80% inside the partition's
+  obstructions yet counted open, and 12 DRC spacing markers in the strip (runs/top-route-6.rst).
+- 58 pins of the top are over their slew limit at SS, worst ``u_engine6/syn_data[123]`` at 523 ps against the
+  partition input's 80 ps, on nets that cross the south row to the north row's inputs.
+- Flat timing misses setup by 77.2 ps at SS on 202 top-to-engine paths through those inputs
+  (runs/reports/flat_timing_*.txt). Flat hold is met in both modes at SS and FF, and shift-mode setup too.
+- After detailed routing and the ECO stage's balance the ``core_clk`` partition pins lie from 243.3 to 258.9 ps at
+  SS, 13.9 ps over the 245 ps pin budget. The top's registers skew by 114.5 ps at SS and 112.9 ps at FF against
+  80, and the crossing skew is 121.4 ps at SS and 101.6 ps at FF against 100 (runs/reports/top_clocks.txt,
+  runs/reports/top_clocks_flat.txt). 66 of the strip's clock pins are over the 60 ps clock slew limit at TT, worst
+  126.8 ps (runs/reports/top_signoff.txt).
 - The expansion rate on a long list is 0.677 against one expansion a cycle, after three attempts
   (runs/expansion-rate-1.rst, runs/expansion-rate-2.rst), and the bank read ports limit it now. On the workload the
   engine averages 0.387 expansions a cycle and 380 cycles a window against at most 800.
 - Each engine's flag-clear toggle is reset only when ``core_rst_n`` is released after ``ring_rst_n`` (see Resets).
 - The reset simulation (``make reset-sim``) covers power-on reset only, on the RTL as Yosys elaborates it.
-- Mutant survivors of the top's sign-off run on the current RTL (1, 4, 16, 92, 98 and 100) are not yet argued.
+- Mutant survivors of the top's sign-off run on the current RTL (1, 4, 16, 92 and 100 in runs/top-route-6.rst) are
+  not yet argued.
 - The SRAM views are typical only and their GDS cells are empty.

@@ -251,6 +251,16 @@ stood that hour; their records say which RTL they read.
      - 0
      - 70 router markers; DRC see the record
      - 4,179
+   * - top-route-6
+     - daaae49, on engine-route-4's engine
+     - warta_ufd
+     - GDS after the post-route clock balance, whole sign-off run, flat timing and clock reports
+     - +1.5 (top, extracted); -77.2 flat
+     - 0 (top); -6,154 flat
+     - +7.5 (FF, top); +3.6 flat
+     - 0
+     - 170 router markers; DRC see the record
+     - 4,794
    * - mutants-3
      - 3226d71 (RTL of 766b454)
      - warta_ufd
