@@ -67,8 +67,13 @@ change) (runs/reports/top_signoff.txt)::
       not applicable: frozen, antenna, rebuilt, faults
 
 Record failed on the previous build's figures (cell area and wire length), which runs/signoff.csv now holds from
-this run, and DRC on the markers below, which now have their rows in signoff/pending. Mutants, gate-level
-simulation (24 items), slack in both modes, IR and the other checks pass.
+this run, and DRC on the markers below, which now have their rows in signoff/pending. Mutants (90% and 90%),
+gate-level simulation (24 items, the dense run with the merge bursts of 62c88f9 on the top's final netlist), slack
+in both modes, IR and the other checks pass. The whole run was repeated on the updated pending rows and records
+(``--out build/signoff/top6b``, 20 minutes at ``-j 12``), and that run is the one in runs/reports/top_signoff.txt::
+
+    SIGNOFF OPEN warta_ufd (not signed off): 25 passed; open: routing, drc, lvs, clocks, electrical;
+      not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
