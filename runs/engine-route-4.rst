@@ -99,3 +99,17 @@ ends under the same rule (18cccc6).
 The SRAM taps landed 18 ps behind their aim at SS, close to the 20 ps that the clock report's lower bound allows
 for, so the bound has little room left. Setup is met by 1.1 ps, which leaves no margin for flat timing, where a
 block's paths read a few ps worse than alone.
+
+Sign-off repeated on the current bench
+--------------------------------------
+
+The sign-off run above predates the bench's merge bursts (001a508, 62c88f9). It was repeated on the same layout
+with the bench, pending rows and records of cacc6de (``signoff run signoff/ufd_engine.toml -j 8 --out
+build/signoff/engine7``, 9 minutes beside a scratch placement run; runs/reports/engine_signoff.txt)::
+
+    SIGNOFF PASS ufd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The bench (16 items), the gate-level simulation (24 items) and the mutant draw pass (93.3% of all, 80% of the
+control mutants; survivors 0 and 27 of all and 91, 93, 102 and 109 of the control draw, at the sites read in
+runs/mutants-2.rst, whose line numbers have moved with the later RTL changes), and so does every other check, with
+the recorded figures.

@@ -24,9 +24,9 @@ signoff/pending. No clean-checkout `make signoff` and no release have been run.
 The engine's figures come from runs/engine-route-4.rst and its passing sign-off run (runs/reports/engine_signoff.txt,
 runs/signoff.csv). The top's come from the build of runs/top-route-6.rst, whose stage inputs are those of commit
 daaae49, with its sign-off run (runs/reports/top_signoff.txt) and own checks (runs/reports/top_*.txt,
-runs/reports/flat_timing_*.txt); the later commits change documents, records and pending rows only. The engine's
-whole sign-off run predates the bench's merge bursts; the top's sign-off run of runs/top-route-6.rst ran the
-current bench, and CI runs it with coverage and mutants at both levels. The SRAM views are typical-only, so every timing, power and IR figure
+runs/reports/flat_timing_*.txt); the later commits change documents, records and pending rows only. Both levels'
+sign-off runs (the engine's repeated on its layout, runs/engine-route-4.rst) ran the current bench, and CI runs it
+with coverage and mutants at both levels. The SRAM views are typical-only, so every timing, power and IR figure
 that touches an SRAM is an estimate.
 
 | target (specification) | limit | measured | source |
