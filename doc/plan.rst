@@ -504,6 +504,11 @@ The tree is built as follows (``flow/ufd_engine/clock.tcl``, ``flow/warta_ufd/cl
   gets a chain that leaves the worse of its two corners smallest. The first version,
   with the tree builder's tree over the whole strip and one delay chain, left the link stages' groups 100 ps apart
   and 3,049 hold misses into the partitions (runs/top-route-1.rst).
+- Detailed routing moves the partition pins from where the tree stage balanced them (review case U1), so the
+  top's ECO stage balances them once more on the extracted routes (``flow/warta_ufd/balance.tcl``): clock cells
+  that drive only partition pins take the next slower flavour of the same abstract until every pin is near the
+  latest. It can only slow, and it leaves the top's registers as the tree stage aimed them, because the port
+  budgets follow their mean (runs/top-route-6.rst).
 
 Floorplan
 ---------
