@@ -4,8 +4,12 @@
 set partition [[ord::get_db] findMaster $partition_master]
 set partition_width [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
-set column_pitch [expr {floor(($partition_width + $partition_channel) / 0.144 + 1e-6) * 0.144}]
-set column_offset [expr {[snap [expr {$core_margin + $partition_channel}] 0.144] - $core_margin}]
+# The partitions' origins in x sit on a grid that both their routing tracks and the global router's gcells divide. On
+# the 0.144 um track grid alone, every east edge lay 0.10 um short of a gcell boundary, so the last gcell column was
+# 80% inside the partition's M1 to M6 obstructions yet counted open; the global router dropped vias from M7 down to
+# M2 there, and 164 of the 170 router markers of runs/top-route-6.rst lay within 1 um of those edges.
+set column_pitch [snap [expr {$partition_width + $partition_channel}] $partition_origin_grid]
+set column_offset [expr {[snap [expr {$core_margin + $partition_channel}] $partition_origin_grid] - $core_margin}]
 set core_width [snap [expr {$column_offset + ($partition_columns - 1) * $column_pitch + $partition_width + $partition_channel}] 0.054]
 set core_height [expr {[snap [expr {$strip_height + 2 * $partition_height + $partition_channel}] 0.54] + 0.54}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -41,15 +45,11 @@ for {set index 0} {$index < 2 * $partition_columns} {incr index} {
   lappend keepouts [list $x $y [expr {$x + $partition_width}] [expr {$y + $partition_height}]]
 }
 
-# The grid's rails and straps stop short of the partitions' pin edges (pdn.tcl), so the rows stop with them. The rows
-# also stop short of the west and east edges: a repair buffer that abutted an east edge beside the ring outputs left
-# the router no way to its pins or to the partition's M4 pins but through the partition's obstructions, which made
-# 60 of the 70 markers and all 6 shorts of runs/top-route-5.rst.
+# The grid's rails and straps stop short of the partitions' pin edges (pdn.tcl), so the rows stop with them.
 set row_keepouts {}
 foreach box $keepouts {
   lassign $box x0 y0 x1 y1
-  lappend row_keepouts [list [expr {$x0 - $partition_row_halo}] [expr {$y0 - $partition_pdn_halo}] \
-    [expr {$x1 + $partition_row_halo}] [expr {$y1 + $partition_pdn_halo}]]
+  lappend row_keepouts [list $x0 [expr {$y0 - $partition_pdn_halo}] $x1 [expr {$y1 + $partition_pdn_halo}]]
 }
 cut_rows_around $row_keepouts $min_row_width
 

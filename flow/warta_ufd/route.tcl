@@ -4,6 +4,18 @@ set hold_buffer_limit 25                   ;# per cent of instances; the link st
 # Repeaters at most 100 um apart and 20% margin on slew and load, derived in doc/floorplan_notes.rst from the
 # partitions' 80 ps input limit (a 184 um wire into u_engine7/syn_data[121] slewed 120 ps in runs/top-route-5.rst).
 set repair_design_args {-max_wire_length 100 -slew_margin 20 -cap_margin 20}
+# A strip net of 75 loads behind one BUFx8 crossed 60 um on M2 and M3 and slewed 414 ps at SS in runs/top-route-6.rst
+# (limit 320), so repair also splits nets by fanout.
+set repair_max_fanout 24
+# The partitions' inputs carry an 80 ps slew limit in their views (doc/floorplan_notes.rst). In runs/top-route-6.rst
+# 23 of them missed it behind drivers 60 to 130 um away: ring inputs on the west and east edges reached through the
+# channels, and syndrome inputs of the north row reached across the south row. An input whose driver lies further
+# than pin_buffer_distance gets a buffer of its own just outside the pin's edge, in the channel, so that the pin sees
+# only a short wire.
+set pin_buffer_master BUFx6f_ASAP7_75t_L
+set pin_buffer_distance 40.0              ;# um, Manhattan from the driver's pin
+set pin_buffer_offset 1.6                 ;# um outside the partition's edge, past the rows' 1.08 um halo
+set partition_clock_pins {core_clk ring_clk}
 
 # GLOBAL ROUTE REPAIR
 set route_setup_margin 0
@@ -31,5 +43,64 @@ if {[info commands set_kit_parasitics_model] eq ""} {
     set_kit_parasitics_model
     set_layer_rc -layer M8 -resistance 8.44656E-03 -capacitance 1.489E-01
     set_routing_layers -signal [lindex $::signal_layers 0]-M8 -clock [join $::clock_layers -]
+  }
+}
+
+# PARTITION INPUT BUFFERS AND FANOUT
+# Every repair_design of the top (after the tree and on the global routes) first gives distant partition inputs their
+# pin buffers, so that repair then sizes the driver of the long wire to the buffer, and splits nets by fanout.
+proc buffer_partition_inputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::pin_buffer_master]
+  set limit [expr {round($::pin_buffer_distance * [$block getDbUnitsPerMicron])}]
+  set offset [expr {round($::pin_buffer_offset * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::partition_master} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [lsearch -exact $::partition_clock_pins [[$iterm getMTerm] getName]] >= 0} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+      }
+      if {$driver eq ""} continue
+      lassign [$driver getAvgXY] ok dx dy
+      lassign [$iterm getAvgXY] ok px py
+      if {abs($dx - $px) + abs($dy - $py) <= $limit} continue
+      # Just outside the edge that the pin lies on.
+      set edges [list [expr {abs($py - $y0)}] S [expr {abs($py - $y1)}] N [expr {abs($px - $x0)}] W [expr {abs($px - $x1)}] E]
+      set edge [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+      switch $edge {
+        S { set location [list $px [expr {$y0 - $offset - [$master getHeight]}]] }
+        N { set location [list $px [expr {$y1 + $offset}]] }
+        W { set location [list [expr {$x0 - $offset - [$master getWidth]}] $py] }
+        E { set location [list [expr {$x1 + $offset}] $py] }
+      }
+      set name pinbuf_[$inst getName]_[regsub -all {[][]} [[$iterm getMTerm] getName] _]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      set pin_net [odb::dbNet_create $block net_$name]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm Y] connect $pin_net
+      [$buffer findITerm A] connect $net
+      incr count
+    }
+  }
+  global_connect
+  puts "pin buffers: $count partition inputs further than $::pin_buffer_distance um from their drivers"
+  return $count
+}
+if {[info commands repair_design_kit] eq ""} {
+  rename repair_design repair_design_kit
+  proc repair_design {args} {
+    buffer_partition_inputs
+    set_max_fanout $::repair_max_fanout [current_design]
+    repair_design_kit {*}$args
   }
 }

@@ -25,7 +25,8 @@ set strip_height 36.0                     ;# sized by the link buses' horizontal
 set core_margin 2.16
 set min_row_width 6.0
 set partition_pdn_halo 1.08               ;# rows and straps stop short of the partitions' south and north edges
-set partition_row_halo 1.08               ;# rows stop short of the partitions' west and east edges
+set partition_origin_grid 13.68           ;# um; the least common multiple of the partition's 0.144 um track pitch and
+                                          ;# the global router's 0.57 um gcells counted from the die's origin
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layers {M2 M7}
