@@ -47,8 +47,9 @@ if {[info commands set_kit_parasitics_model] eq ""} {
 }
 
 # PARTITION INPUT BUFFERS AND FANOUT
-# Every repair_design of the top (after the tree and on the global routes) first gives distant partition inputs their
-# pin buffers, so that repair then sizes the driver of the long wire to the buffer, and splits nets by fanout.
+# The repair after the tree first gives distant partition inputs their pin buffers, so that repair then sizes the
+# driver of the long wire to the buffer. Once global routes exist the buffers stay as they are, since new nets would
+# have no routes to estimate. Every repair of the top splits nets by fanout.
 proc buffer_partition_inputs {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::pin_buffer_master]
@@ -96,10 +97,20 @@ proc buffer_partition_inputs {} {
   puts "pin buffers: $count partition inputs further than $::pin_buffer_distance um from their drivers"
   return $count
 }
+if {[info commands estimate_parasitics_kit] eq ""} {
+  set ::parasitics_source ""
+  rename estimate_parasitics estimate_parasitics_kit
+  proc estimate_parasitics {args} {
+    set ::parasitics_source [lindex $args 0]
+    estimate_parasitics_kit {*}$args
+  }
+}
 if {[info commands repair_design_kit] eq ""} {
   rename repair_design repair_design_kit
   proc repair_design {args} {
-    buffer_partition_inputs
+    if {$::parasitics_source eq "-placement" && [buffer_partition_inputs] > 0} {
+      estimate_parasitics -placement
+    }
     set_max_fanout $::repair_max_fanout [current_design]
     repair_design_kit {*}$args
   }
