@@ -1,9 +1,12 @@
 # REPAIR AFTER THE TREE
 set hold_margin 10                        ;# flat timing reads a block's hold a few ps worse than alone
 set hold_buffer_limit 25                   ;# per cent of instances; the link stages face the partitions across short wires
-# Repeaters at most 100 um apart and 20% margin on slew and load, derived in doc/floorplan_notes.rst from the
-# partitions' 80 ps input limit (a 184 um wire into u_engine7/syn_data[121] slewed 120 ps in runs/top-route-5.rst).
-set repair_design_args {-max_wire_length 100 -slew_margin 20 -cap_margin 20}
+# Repeaters at most 200 um apart and 20% margin on slew and load (doc/floorplan_notes.rst). The spacing must exceed
+# a crossing of the south row (116 um of partition, about 130 um from the strip to the row channel): at 100 um repair
+# put a repeater over the partition, the legaliser moved it into a channel up to 70 um aside, and the wire then ran
+# round the partition. In runs/top-route-7.rst such a net into u_engine7/syn_data[118] carried 76 fF and 511 ps on
+# the global routes (setup -503 ps before repair, -81.5 ps after it).
+set repair_design_args {-max_wire_length 200 -slew_margin 20 -cap_margin 20}
 # A strip net of 75 loads behind one BUFx8 crossed 60 um on M2 and M3 and slewed 414 ps at SS in runs/top-route-6.rst
 # (limit 320), so repair also splits nets by fanout.
 set repair_max_fanout 24
