@@ -27,12 +27,13 @@ early: ci-flow synth-rtl-warta_ufd
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, judged by the signoff command, then by the project's own scripts. Every step runs
-# even after a failure, and the target fails at the end if any did.
+# even after a failure, and the target fails at the end if any did. The bump sources are written again from the
+# top's final DEF first, so that the IR check reads the bumps of the die just built.
 SIGNOFF_LEVELS := ufd_engine warta_ufd
 OWN_CHECKS := scan-shift-ufd_engine scan-shift-warta_ufd reset-sim expansion-rate targets-ufd_engine targets-warta_ufd \
   clocks-ufd_engine clocks-warta_ufd clocks-flat flat-timing ir-sum
 
-signoff: gds-ufd_engine abstract-ufd_engine gds-warta_ufd
+signoff: gds-ufd_engine abstract-ufd_engine gds-warta_ufd power-sources
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-$$level"; \

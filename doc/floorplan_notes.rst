@@ -154,14 +154,17 @@ the SI pins and the chains' last flops, which shift at 10 ns.
 Top size
 --------
 
-- core width = 11.952 um + 3 x column pitch + engine die width + 12 um, rounded down to 0.054 um, where the
-  column pitch is engine die width + 12 um rounded down to 0.144 um
+- core width = column offset + 3 x column pitch + engine die width + 12 um, rounded down to 0.054 um, where the
+  column pitch is engine die width + 12 um rounded down to 13.68 um (150.48 um), and the column offset is
+  2.16 um + 12 um rounded down to 13.68 um, less the 2.16 um margin (11.52 um)
 - core height = 36 um strip + 2 x engine die height + 12 um, rounded down to 0.54 um, plus 0.54 um
 - die = core + 2.16 um on every side
 
-Partition origins sit on 0.144 um in x and 0.192 um in y, the common pitch of the engine's routing tracks, so the
-engine's pins stay on the top's tracks. The column pitch is rounded down to that grid, which leaves every channel
-between columns at 11.952 um. Channels of the same width separate the outer columns from the core's west and east
+Partition origins sit on 13.68 um in x and on 0.192 um in y. Both are multiples of the engine's routing track
+pitches (0.144 um in x, 0.192 um in y), so the engine's pins stay on the top's tracks, and 13.68 um is also a
+multiple of the global router's 0.57 um gcells, which count from the die's origin (see the routing markers below).
+The column pitch is rounded down to that grid, which leaves every channel between columns at 11.376 um and the
+channel west of the first column at 11.52 um. Channels of about the same width separate the outer columns from the core's west and east
 edges, because the west column's ring and scan pins and the east column's ring outputs face them. With the
 partitions flush against the core edge, those pins had only the 2.16 um die margin for their wires, and global
 routing overflowed there on M3 and M5 (runs/top-route-2.rst).
@@ -176,9 +179,9 @@ routing overflowed there on M3 and M5 (runs/top-route-2.rst).
    * - engine die
      - 139.104 x 116.640 um
    * - top core
-     - 616.194 x 281.340 um
+     - 614.034 x 281.340 um
    * - top die
-     - 620.514 x 285.660 um
+     - 618.354 x 285.660 um (176,639 um2)
 
 The top floorplan is about 546 x 250 um once an engine is near 24,000 cells.
 
@@ -295,8 +298,8 @@ With the grid halo on all four edges, 60 of 70 markers and all 6 shorts still st
 neighbour (runs/top-route-5.rst). Their sources were a top net and the partition's obstruction, and the nets
 belonged to repair buffers placed against the edge (``wire21185`` 0.03 um and ``wire20712`` 0.11 um from it)
 beside the ring outputs, so the router reached those buffers' pins, and the ring pins beside them, through the
-obstructions. The rows had been cut back only on the south and north edges. They now also stop 1.08 um short of
-the west and east edges (``partition_row_halo``), the same as the grid.
+obstructions. The rows had been cut back only on the south and north edges. They were then also stopped 1.08 um short
+of the west and east edges, the same as the grid.
 
 That was the wrong cause: with the rows cut back, runs/top-route-6.rst left 170 markers, 164 of them within 1 um
 of an east edge. The global router's gcells are 0.57 um wide from the die's origin, and every east edge lies 0.096
@@ -305,7 +308,8 @@ obstructions cover M1 to M6, while the router counts it as open. The shorted net
 that column. The west edges lie 0.43 to 0.45 um past a boundary, a quarter inside, and carry 3 markers. The
 partitions' origins therefore go on the gcell grid as well as on the 0.144 um track grid, that is on multiples of
 13.68 um, with a column pitch of 150.48 um and an 11.376 um channel: each west edge then sits on a gcell boundary
-and each east edge 0.024 um into its gcell. Not yet built.
+and each east edge 0.024 um into its gcell. The rows' west and east halo is gone again: the rows stop short of the
+south and north edges only, with the grid. Built in runs/top-route-7.rst.
 The north edge has no pins and keeps half the halo, because a full one leaves a sliver below the core's edge that
 no strap reaches.
 
@@ -324,13 +328,38 @@ The partitions' inputs allow 80 ps (below), and 200 um is too far for that: in r
 drove ``u_engine7/syn_data[121]`` over 184 um of routed wire at 120.5 ps (SS), and a partition output drove 103 um
 to ``place15299/A`` at 417.8 ps. At 100 um the line's RC is 55 ps by the figures above, or about 50 ps of slew at
 the far end on top of the driver's own, which leaves the 64 ps that the margin allows under 80. The top's repair
-therefore puts repeaters at most 100 um apart (``-max_wire_length 100``).
+therefore put repeaters at most 100 um apart (``-max_wire_length 100``) in runs/top-route-6.rst.
 
 In runs/top-route-6.rst that made the north row's inputs worse, not better. Their nets cross the south row, 116 um
 of partition where no repeater can stand, so the spacing cannot hold there; the worst, into
 ``u_engine6/syn_data[123]``, was driven across by a BUFx6f in RVT and reached 523 ps (58 pins over their limits
 at SS, against 81 before). Those nets need a strong driver at the strip's edge, sized on routed parasitics, or
 routes through the channels with repeaters in them.
+
+The routed wires of that build show why a stronger driver alone would not do. Over these distances the wire's own
+resistance sets the edge: the net into ``u_engine6/syn_data[123]`` ran 124 um on M7 and another 170 um on M2 to M6
+round the ends, 5.4 kohm and 62 fF in the extracted parasitics, so its Elmore delay alone was about 170 ps; the
+net behind ``wire19715`` went round through a column channel on M5 and M6 (143 um and 139 um) instead of over the
+partition. Two changes follow, both in flow/warta_ufd/route.tcl and applied at every repair_design of the top:
+
+- A partition input whose driver lies more than 40 um away (Manhattan, pin to pin) gets a BUFx6f of its own, set
+  1.6 um outside the edge that the pin lies on, in the channel; the long wire then ends at that buffer's input,
+  whose limit is 320 ps, and the pin sees a few um of wire. On the tree database of runs/top-route-6.rst this
+  gave 174 partition inputs a buffer and placed them legally, and the placement estimate put the worst of the
+  listed pins at 10 to 25 ps.
+- Repair splits nets above 24 loads: a strip net of 75 loads behind one BUFx8 ran 60 um on M2 and M3 and slewed
+  414 ps at SS.
+
+The 100 um spacing itself was the larger fault. The global routes of the first try of runs/top-route-7.rst (with
+the pin buffers, at 100 um) read setup at -503 ps before repair and -81.5 ps after it, against +15.7 ps after the
+tree. Repair had split the crossings of the south row at 100 um, so the repeater meant for the middle of the
+partition was legalised into a channel up to 70 um aside, and the global router took the wire round the partition:
+the net into ``u_engine7/syn_data[118]`` carried 76 fF and 511 ps, and another ran from the strip through the east
+channel and back along the row channel. A straight crossing is short by comparison: about 130 um from the strip to
+the row channel on M7 (12.5 ohm and 0.147 fF a um in the flow's layer table) is 1.6 kohm and 20 fF, an RC of about
+30 ps. The spacing must therefore be longer than a crossing, and the top's repair is back at 200 um
+(``-max_wire_length 200``); the pin buffers keep the partitions' inputs within their limit. That try's detailed
+routing was stopped, and runs/top-route-7.rst is the build at 200 um.
 
 The partition's timing views are written with ideal input edges and scalar arcs, so they cannot see a slow edge
 at a partition input. In runs/top-route-4.rst an INVx2 in the strip drove ``u_engine5``'s syndrome inputs across
@@ -346,4 +375,5 @@ columns at a pitch of 43.2 um by 45 um (45 VDD and 45 VSS bumps in a checkerboar
 one rail stand 62 um apart on the diagonal. Each bump is modelled as a 16 um pad that feeds every M9 stripe of its
 own rail under it at points 2 um apart. ``make power-sources`` writes these points from the final DEF into
 signoff/warta_ufd.power.toml (``scripts/bump_sources.py``), and a pad that reaches no stripe of its rail stops it.
-The outer pads overhang the die by 0.14 um, because 15 columns at 43.2 um span 620.8 um on a 620.5 um die.
+The outer pads overhang the die by 1.22 um, because 15 columns at 43.2 um span 620.8 um on a 618.4 um die; the M9
+stripes under them stay inside the die.
