@@ -261,6 +261,16 @@ stood that hour; their records say which RTL they read.
      - 0
      - 170 router markers; DRC see the record
      - 4,794
+   * - top-route-7
+     - 7138eea, on engine-route-4's engine
+     - warta_ufd
+     - GDS (flow figures only; databases lost before sign-off)
+     - +1.54 (global route)
+     - 0 (global route)
+     - -10.56 (SS, global route)
+     - 0
+     - 17 router markers
+     - 4,180
    * - mutants-3
      - 3226d71 (RTL of 766b454)
      - warta_ufd
