@@ -1,7 +1,8 @@
 Chip integration notes
 ======================
 
-The chip takes Warta-UFD as one hard macro, ``warta_ufd``, of 620.514 x 285.660 um (177,256 um2,
+The chip takes Warta-UFD as one hard macro, ``warta_ufd``, of 618.354 x 285.660 um (176,639 um2) in the current
+floorplan (runs/top-route-7.rst); the last top that a sign-off run read was 620.514 x 285.660 um (177,256 um2,
 runs/top-route-6.rst, runs/reports/top_targets.txt). The macro holds the eight ``ufd_engine`` partitions in two rows
 over a 36 um strip along its south edge, and the strip holds every top register. The chip sees two clocks, two
 reset pins, the syndrome and grown-edge links on the south edge, and the register ring and the scan ports on the
@@ -11,8 +12,8 @@ notes cover what the chip needs around them.
 
 The macro is not signed off yet. Its figures below come from two builds, and each names its run record:
 
-- the engine of the current RTL (runs/engine-route-4.rst), routed, extracted and passed by a whole sign-off run
-  (SIGNOFF PASS),
+- the engine of the current RTL (runs/engine-route-4.rst, rebuilt from a clean checkout in runs/engine-route-5.rst),
+  routed, extracted and passed by a whole sign-off run (SIGNOFF PASS),
 - the top built on that engine (runs/top-route-6.rst), routed to GDS and extracted, whose sign-off run leaves the
   items listed in signoff/pending open (runs/reports/top_signoff.txt).
 

@@ -271,6 +271,26 @@ stood that hour; their records say which RTL they read.
      - 0
      - 17 router markers
      - 4,180
+   * - engine-route-5
+     - 4df2ae3, clean checkout
+     - ufd_engine
+     - GDS, ECO (2 setup swaps), whole sign-off run (SIGNOFF PASS) and own checks
+     - +10.0 (extracted, after -1.26)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 5,277
+   * - top-route-8
+     - 4df2ae3, clean checkout, on engine-route-5's engine
+     - warta_ufd
+     - detailed routing, stopped
+     - +2.00 (global route)
+     - 0 (global route)
+     - -32.84 (global route)
+     - 0
+     - not reached
+     - 4,183
    * - mutants-3
      - 3226d71 (RTL of 766b454)
      - warta_ufd

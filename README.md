@@ -15,23 +15,27 @@ partitions outlined in red in two rows, their SRAMs in blue (record banks in mir
 north edge, list macros on its east side), and the strip with every top register along the south edge. M7 wires
 cross the south row to reach the north row, most densely along the south row's east edges.
 
-**The design is not signed off.** The engine passes its whole sign-off run (SIGNOFF PASS). The top is routed to GDS
-on that engine, and its sign-off run and some of our own checks still miss, as listed under "Open" and in
-signoff/pending. No clean-checkout `make signoff` and no release have been run.
+**The design is not signed off, and release 1.0 has not been made.** The engine passes its whole sign-off run
+(SIGNOFF PASS), most recently rebuilt from a clean checkout of 4df2ae3 (runs/engine-route-5.rst). The top is routed
+to GDS on that engine's design, and its sign-off run and some of our own checks still miss, as listed under "Open"
+and in signoff/pending. The clean-checkout `make signoff` of 4df2ae3 built the engine and took the top through
+global routing, and was stopped in the top's detailed routing (runs/top-route-8.rst); no run of it has finished.
 
 ## Targets and results
 
-The engine's figures come from runs/engine-route-4.rst and its passing sign-off run (runs/reports/engine_signoff.txt,
-runs/signoff.csv). The top's come from the build of runs/top-route-6.rst, whose stage inputs are those of commit
+The engine's figures come from runs/engine-route-5.rst, the engine of the clean-checkout `make signoff` of commit
+4df2ae3, and its passing sign-off run (runs/reports/engine_signoff.txt, runs/signoff.csv). The top's come from the build of runs/top-route-6.rst, whose stage inputs are those of commit
 daaae49, with its sign-off run (runs/reports/top_signoff.txt) and own checks (runs/reports/top_*.txt,
-runs/reports/flat_timing_*.txt); the later commits change documents, records and pending rows only. Both levels'
+runs/reports/flat_timing_*.txt). The top's floorplan and repair have changed since (runs/top-route-7.rst: origins on
+a 13.68 um grid, pin buffers, fanout repair); no sign-off run has read a top built with them yet, so where the
+table gives the current floorplan's size it says so. Both levels'
 sign-off runs (the engine's repeated on its layout, runs/engine-route-4.rst) ran the current bench, and CI runs it
 with coverage and mutants at both levels. The SRAM views are typical-only, so every timing, power and IR figure
 that touches an SRAM is an estimate.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| engine setup and hold, extracted, sign-off, both modes | 0 or better | setup +1.1 ps at SS, hold +2.7 ps at FF | runs/reports/engine_signoff.txt |
+| engine setup and hold, extracted, sign-off, both modes | 0 or better | setup +10.0 ps at SS (after two ECO swaps from -1.3 ps), hold +2.7 ps at FF | runs/reports/engine_signoff.txt, runs/engine-route-5.rst |
 | top setup and hold, extracted, sign-off (partitions as their views) | 0 or better | met in both modes: setup +1.5 ps at SS, hold +7.5 ps at FF | runs/reports/top_signoff.txt, runs/top-route-6.rst |
 | flat setup and hold, extracted, both levels | met at SS and FF | func SS: setup -77.2 ps on 202 top-to-engine endpoints (worst through `u_engine6/syn_data[123]`, whose edge is 523 ps); every hold met (+3.6 ps at FF); shift: met at SS and FF | runs/reports/flat_timing_*.txt |
 | mean cycles per window, 2% workload | at most 800 | 380 | bench run workload |
@@ -41,8 +45,8 @@ that touches an SRAM is an estimate.
 | SRAMs | 80 | 80 (10 per engine) | |
 | partition utilization | 53% | 54.7% | runs/reports/engine_targets.txt |
 | partition and top outline | about 1:1.2, about 2:1 | 1:1.193, 2.172:1 | runs/reports/engine_targets.txt, runs/reports/top_targets.txt |
-| die area, partition / top | at most 16,700 / 181,700 um2 | 16,225 / 177,256 um2 | runs/signoff.csv |
-| channels between partitions | at most 12 um | 11.952 to 12.000 um | runs/reports/top_targets.txt |
+| die area, partition / top | at most 16,700 / 181,700 um2 | 16,225 / 177,256 um2; the current floorplan's top 176,639 um2 (618.354 x 285.660 um) | runs/signoff.csv, runs/top-route-7.rst |
+| channels between partitions | at most 12 um | 11.952 to 12.000 um; the current floorplan 11.376 um between columns and 11.52 um at the west edge | runs/reports/top_targets.txt, doc/floorplan_notes.rst |
 | SLVT share | at most 35% | 3.5% engine, 5.4% top | runs/reports/engine_targets.txt, runs/reports/top_targets.txt |
 | scan chains | at most 300 flops | longest 249 (engine), 256 (top); all 20 engine chains and all 180 chains of the top shift on the final netlists | runs/reports/engine_scan_shift.txt, runs/reports/top_scan_shift.txt |
 | insertion delay in a partition, SS | 350 ps | 291.0 ps to the registers, 319.9 ps to the SRAM pins | runs/reports/engine_clocks.txt |
@@ -80,7 +84,10 @@ Closed:
   routed database (and at the top a balance of the partition clock pins by the same swaps), and the hand-off views
   of both levels (`make views`).
 - The engine: rebuilt from synthesis on the current RTL, routed without violations, and signed off whole
-  (SIGNOFF PASS, 29 checks). Its own clock, target and scan checks pass.
+  (SIGNOFF PASS, 29 checks in runs/engine-route-4.rst). Rebuilt again from a clean checkout of 4df2ae3 on another
+  machine (runs/engine-route-5.rst), where detailed routing left one setup miss of 1.3 ps that the ECO stage
+  repaired with two swaps: SIGNOFF PASS (28 checks; the lock is compared only from the project's own checkout).
+  Its own clock, target and scan checks pass on both builds.
 - The top (runs/top-route-6.rst): setup and hold met at sign-off in both modes; static IR 1.72% / 1.74% with the
   grid drawn around the partitions' supply pins, and the IR sum of both levels within 3%; the gate-level simulation
   passes every item, `scan_reset` included; mutants 90% / 90%; scan shift (180 chains), reset simulation, target
@@ -91,7 +98,12 @@ Closed:
 
 Open (signoff/pending lists every miss with its figure):
 
-- Top routing, LVS and DRC: 170 router markers and 10 LVS shorts (70 and 6 in runs/top-route-5.rst), 164 of the
+- Release 1.0 and the clean-checkout `make signoff` at both levels: the run of 4df2ae3 stopped in the top's detailed
+  routing (runs/top-route-8.rst), which takes about four hours on the current machine.
+- The top's floorplan on the 13.68 um grid with pin buffers (runs/top-route-7.rst) took the router's markers from
+  170 to 17 and the repair buffers at global route from 3,299 to 972, but its databases were lost before a sign-off
+  run or our own checks read them, so the rows below still give the figures of runs/top-route-6.rst.
+- Top routing, LVS and DRC (runs/top-route-6.rst): 170 router markers and 10 LVS shorts (70 and 6 in runs/top-route-5.rst), 164 of the
   markers at the partitions' east edges, and 10 DRC spacing markers in the strip's corner below `u_engine0`'s east
   edge. The global router's 0.57 um gcells put every east edge 0.10 um short of a gcell boundary, so that column is
   80% inside the partition's obstructions yet counted open, and guides drop from M7 to M2 inside it. The rows' halo
