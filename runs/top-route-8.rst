@@ -56,4 +56,7 @@ run.
 Detailed routing
 ----------------
 
-DETAILED_ROUTING_PROGRESS
+Detailed routing started at 12 threads, with a CI run of 20 minutes beside it in two stretches. The first pass
+took 55 minutes and left 17,508 violations (16,544 in runs/top-route-7.rst); the second stood at 8,734 at 60% of
+its work, 35 minutes later, when the run was stopped. Memory stayed under 18 GB. The 5_groute database and its
+stamp are kept in the run's build folder; nothing after global routing was written.
