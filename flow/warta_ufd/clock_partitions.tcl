@@ -279,10 +279,12 @@ proc clock_tree {net pins name leaves origin} {
 }
 
 # SPLIT AND TREES
-# The pin drives one buffer beside it, whose net feeds the top's tree and the partitions' tree through a root
-# buffer each. Either side can then be delayed alone at its root. A link stage's gates and taps hang below a
-# branch buffer on the node that feeds its own partition's leaf, so that its registers and the partition's share
-# the clock path down to that node and the derate falls only on the branches below it.
+# The pin drives one buffer beside it, whose net feeds the top's tree through a root buffer and the partitions' tree
+# directly. A root buffer of the partitions' own added 19.7 ps to every partition pin, whose latest came to 251.4 ps
+# at SS against the 245 ps budget on the tree's clock routes (the build of runs/top-route-9.rst); the partitions'
+# side is delayed at its root only when a top group is late, by a buffer inserted then. A link stage's gates and
+# taps hang below a branch buffer on the node that feeds its own partition's leaf, so that its registers and the
+# partition's share the clock path down to that node and the derate falls only on the branches below it.
 set roots {}
 set clock_cells {}
 set delay_count 0
@@ -306,11 +308,9 @@ foreach clock {core_clk ring_clk} {
   [$buffer findITerm A] connect $port_net
   lassign [new_buffer $clock_root_buffer clkroot_top_$clock $location] buffer top_net
   [$buffer findITerm A] connect $split_net
-  lassign [new_buffer $tree_buffer clkroot_partitions_$clock $location] buffer tree_net
-  [$buffer findITerm A] connect $split_net
   clock_tree $top_net $top_sinks clktop_$clock 0 $location
   set leaf_feeds {}
-  clock_tree $tree_net [dict get $partition_pins $clock] clktree_$clock 1 $location
+  clock_tree $split_net [dict get $partition_pins $clock] clktree_$clock 1 $location
 
   # Link stage branches
   set branches {}
@@ -379,16 +379,21 @@ proc fast_ratio {clock} {
 
 # PARTITION PINS
 # A pin that arrives early at both corners gets a buffer in front of its leaf, until all eight arrive within
-# about a buffer of the latest at SS and at FF.
+# about a buffer of the latest at SS and at FF. The latest is the one before any buffer: a delayed pin can overshoot
+# it by up to a buffer, and when the others then chased that pin the latest core_clk pin climbed from 234.7 to
+# 251.0 ps at SS over four steps.
 foreach clock {core_clk ring_clk} {
   set ratio [fast_ratio $clock]
+  set pins [dict get $partition_pins $clock]
+  set arrivals [lmap iterm $pins {corner_arrivals [get_pins [$iterm getName]]}]
+  set latest_slow [tcl::mathfunc::max {*}[lmap arrival $arrivals {lindex $arrival 0}]]
+  set latest_fast [tcl::mathfunc::max {*}[lmap arrival $arrivals {lindex $arrival 1}]]
   for {set step 0} {$step < $balance_steps} {incr step} {
-    set pins [dict get $partition_pins $clock]
     set arrivals [lmap iterm $pins {corner_arrivals [get_pins [$iterm getName]]}]
-    set latest_slow [tcl::mathfunc::max {*}[lmap arrival $arrivals {lindex $arrival 0}]]
-    set latest_fast [tcl::mathfunc::max {*}[lmap arrival $arrivals {lindex $arrival 1}]]
     set earliest_slow [tcl::mathfunc::min {*}[lmap arrival $arrivals {lindex $arrival 0}]]
     set earliest_fast [tcl::mathfunc::min {*}[lmap arrival $arrivals {lindex $arrival 1}]]
+    set now_slow [tcl::mathfunc::max {*}[lmap arrival $arrivals {lindex $arrival 0}]]
+    set now_fast [tcl::mathfunc::max {*}[lmap arrival $arrivals {lindex $arrival 1}]]
     set early 0
     foreach iterm $pins arrival $arrivals {
       lassign $arrival slow fast
@@ -398,7 +403,7 @@ foreach clock {core_clk ring_clk} {
       incr early
     }
     puts [format "clock pins %s step %d: %d of %d pins early, %.1f to %.1f ps (SS), %.1f to %.1f ps (FF)" \
-      $clock $step $early [llength $pins] $earliest_slow $latest_slow $earliest_fast $latest_fast]
+      $clock $step $early [llength $pins] $earliest_slow $now_slow $earliest_fast $now_fast]
     if {$early == 0} break
     detailed_placement -max_displacement {30 50}
     route_clock_nets
