@@ -291,6 +291,16 @@ stood that hour; their records say which RTL they read.
      - 0
      - not reached
      - 4,183
+   * - engine-route-6
+     - c40a21a, clean checkout
+     - ufd_engine
+     - GDS, ECO (no swap), whole sign-off run (SIGNOFF PASS) and own checks
+     - +1.2 (extracted)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 5,277
    * - mutants-3
      - 3226d71 (RTL of 766b454)
      - warta_ufd

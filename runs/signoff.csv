@@ -6,14 +6,14 @@ ufd_engine,core_area_um2,15138.9
 ufd_engine,die_area_um2,16225.1
 ufd_engine,excepted_endpoints,296
 ufd_engine,exceptions,11
-ufd_engine,hold_slack_ns,0.002696
+ufd_engine,hold_slack_ns,0.003221
 ufd_engine,max_delays_ns,1
 ufd_engine,period_ns,1.111
-ufd_engine,power_mw,61.6246
-ufd_engine,setup_slack_ns,0.010023
+ufd_engine,power_mw,61.6245
+ufd_engine,setup_slack_ns,0.001229
 ufd_engine,synth_cells,34630
 ufd_engine,timed_endpoints,22060
-ufd_engine,wire_length_um,260790
+ufd_engine,wire_length_um,260771
 warta_ufd,bench_expansions_per_cycle,0.387
 warta_ufd,bench_window_cycles,380
 warta_ufd,cell_area_um2,4794.49
