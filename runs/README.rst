@@ -301,6 +301,16 @@ stood that hour; their records say which RTL they read.
      - 0
      - 0
      - 5,277
+   * - top-route-9
+     - c40a21a, clean checkout, then 79ef100 from the tree stage
+     - warta_ufd
+     - c40a21a: detailed routing, stopped; 79ef100: see the record
+     - +0.71 (global route, 79ef100)
+     - 0
+     - +10.00 (global route, 79ef100)
+     - 0
+     - see the record
+     - see the record
    * - mutants-3
      - 3226d71 (RTL of 766b454)
      - warta_ufd
