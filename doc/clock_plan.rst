@@ -103,8 +103,10 @@ behind a BUFx12f tap at the group's centre, and starts a new group wherever neig
 than 30 um apart. A link stage's registers stand at its syndrome end and at its edge end about 100 um apart, and one
 tap between them left a 100 um leaf wire with 102 ps of clock slew at TT (runs/top-route-4.rst). The tree builder
 builds only the subtrees below the taps and the clock gates. Above them ``flow/warta_ufd/clock_partitions.tcl``
-builds two trees per clock. The clock pin drives one buffer beside it, whose net feeds a root buffer for the
-partitions' tree and one for the top's tree, so that either side can be delayed alone.
+builds two trees per clock. The clock pin drives one buffer beside it, whose net feeds the partitions' tree
+directly and the top's tree through a root buffer. The partitions' side is delayed, when a group of the top's tree
+is late, by a buffer inserted there then; a standing root buffer of its own cost every partition pin 19.7 ps
+(runs/top-route-9.rst).
 
 - Both trees halve their sinks along the strip, with a BUFx12f node at the strip's mid-height under the centre of
   each half and a repeater on each strip wire over 80 um.
@@ -122,7 +124,11 @@ Clock routes
 Clock nets route on M4 to M7. The nets of the two trees and the clock ports carry a non-default rule of twice the
 spacing (0.048 um on M4 and M5, 0.064 um on M6 and M7) at the minimum width, because the kit's width tables allow
 no width between the minimum and five times it. The tree stage routes all clock nets globally before the data
-nets, with the layer adjustments of global routing, and balances on the parasitics of those routes.
+nets, with the layer adjustments of global routing, and balances on the parasitics of those routes. Since 79ef100
+global routing holds no capacity back on M2 to M7: with 20 to 30% held back, the gated subtrees' nets detoured
+through the lower strip once the data nets were routed, and the top's registers spread over 139 ps on the global
+routes against 37 ps on the tree stage's clock routes; with none held back they spread over 51 ps
+(runs/top-route-9.rst).
 
 The global router closes the last free layer over a macro when the layer above it lies outside the routing range.
 The partition's abstract obstructs M1 to M6, so with the range ending at M7 the router closed M7 over all
@@ -163,7 +169,8 @@ Balance
 The balance works on the global routes, and each offset is taken at SS and at FF separately:
 
 - A partition pin that is early at both corners, by more than 10 ps at SS and by 10 ps scaled with the pin
-  buffer's FF to SS ratio at FF, gets a buffer in front of its leaf.
+  buffer's FF to SS ratio at FF, gets a buffer in front of its leaf. Early counts from the latest pin before any
+  buffer, so that a pin that overshoots by part of a buffer is not chased by the others.
 - A group is the set of registers below one gate or tap. A link stage's group aims at its own partition's register
   arrival (pin plus latency at the same corner), and the other groups aim at the partitions' mean.
 - The top's root is delayed while every group of the top's tree is still more than 20 ps early, counting for each
@@ -387,10 +394,13 @@ Open points
   15.6 ps slower routed, the leaf buffer of ``u_engine7`` 20.1 ps faster and the delay buffer
   ``clkdelay_core_clk_9_0`` of ``u_engine6`` 15.4 ps faster, while the root stages agree within 5 ps. The balance's
   global routes hold only the clock nets, and the global-route stage routes those nets again among all the others,
-  so the balance never sees the layers that they end on; this is the likely cause, not yet tested. Since
-  runs/top-route-6.rst the ECO stage balances the pins again on the extracted routes (15.6 ps of spread left),
-  but that cannot bring the latest pin (258.9 ps at SS) under the 245 ps budget, which needs a faster trunk: its
-  BUFx12f stages take 40 to 50 ps each. The top's registers keep the tree stage's aim and skew by 114.5 ps.
+  so the balance never sees the layers that they end on. runs/top-route-9.rst tested this on the global routes of
+  all nets: with capacity held back the gated subtrees' nets detour through the strip (one eight-sink net of 22 um
+  took 34.7 ps of wire against 9.1 ps), and the pins came 10 to 15 ps later than on the tree stage's routes. Since
+  runs/top-route-6.rst the ECO stage balances the pins again on the extracted routes (15.6 ps of spread left); the
+  latest pin (258.9 ps at SS there) comes under the 245 ps budget only on 79ef100's global routes (242.7 ps), with
+  the partitions' root buffer removed and no capacity held back, and no routed figure exists for that yet.
+  The top's registers keep the tree stage's aim and skewed by 114.5 ps in runs/top-route-6.rst.
 - U4. The groups stay over the 20 ps bound. Aiming each group from its slack on both sides, with the BUFx2 as a
   fine step only, is the planned change.
 - U5. The port stages are aimed at the partitions' mean, which only the link stages need, and the late clock takes

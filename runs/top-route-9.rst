@@ -105,6 +105,32 @@ The changes (79ef100)
      - +6.14 / -12.50 (TNS -16.69)
      - +0.71 / +10.00
 
+On 79ef100's tree the global routes were also made with some capacity held back again, to find a middle way for
+detailed routing:
+
+.. list-table:: global routes of 79ef100's tree with other settings (``core_clk`` at SS, ps)
+   :header-rows: 1
+
+   * - capacity held back
+     - the top's registers
+     - partition pins
+   * - none on M2 to M7 (79ef100)
+     - 457.7 to 508.3 (50.6)
+     - 217.6 to 242.7
+   * - 10% on M2 to M7
+     - 462.5 to 545.3 (82.8)
+     - 232.3 to 250.5
+   * - 15% on M2 to M7
+     - 472.6 to 596.0 (123.4)
+     - 231.7 to 257.6
+   * - M2 30%, M3 25%, none on M4 to M7
+     - 465.8 to 552.0 (86.2)
+     - 232.9 to 252.6
+
+Any capacity held back in the strip brings the detours back, and the register skew of 80 ps and the pin budget of
+245 ps are met on the global routes only with none held back. The strip (36 um, sized by the link buses' horizontal
+tracks) has no room to spare for the clock.
+
 Detailed routing and sign-off of 79ef100
 ----------------------------------------
 

@@ -31,9 +31,10 @@ set route_iterations 10
 # GLOBAL ROUTE
 # M2 to M7 keep their whole capacity. With 20 to 30% of each held back, the strip's clock nets below the gates and
 # taps detoured on the global routes: the top's registers spread 504 to 643 ps at SS and the partition pins reached
-# 254 to 272 ps, against 475 to 512 ps and 251 to 260 ps on the tree stage's own clock routes. With nothing held back
-# the same database routes them at 470 to 522 ps and 234 to 255 ps (runs/top-route-9.rst). M8 has no capacity
-# (GLOBAL ROUTE LAYERS below).
+# 258 to 274 ps, against 475 to 512 ps and 244 to 260 ps on the tree stage's own clock routes. With nothing held back
+# the same database routes them at 470 to 522 ps and 234 to 255 ps. On the tree of 79ef100, 10% or 15% on every
+# layer leave 83 or 123 ps of register skew (runs/top-route-9.rst). Detailed routing pays for it in the strip:
+# 50,891 violations after its first pass against 17,395. M8 has no capacity (GLOBAL ROUTE LAYERS below).
 set route_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0 M8 1.00}
 
 # FILL

@@ -16,26 +16,28 @@ north edge, list macros on its east side), and the strip with every top register
 cross the south row to reach the north row, most densely along the south row's east edges.
 
 **The design is not signed off, and release 1.0 has not been made.** The engine passes its whole sign-off run
-(SIGNOFF PASS), most recently rebuilt from a clean checkout of 4df2ae3 (runs/engine-route-5.rst). The top is routed
-to GDS on that engine's design, and its sign-off run and some of our own checks still miss, as listed under "Open"
-and in signoff/pending. The clean-checkout `make signoff` of 4df2ae3 built the engine and took the top through
-global routing, and was stopped in the top's detailed routing (runs/top-route-8.rst); no run of it has finished.
+(SIGNOFF PASS), most recently rebuilt from a clean checkout of c40a21a (runs/engine-route-6.rst). The top has been
+routed to GDS and read by a sign-off run only on its earlier floorplan (runs/top-route-6.rst), where the sign-off
+run and some of our own checks miss, as listed under "Open" and in signoff/pending. The clean-checkout `make
+signoff` of c40a21a built the engine and took the top into detailed routing, where the top's clock was traced
+stage by stage; 79ef100 changed three causes of the clock misses that the trace found, and the top was rebuilt
+from its tree stage on it (runs/top-route-9.rst). No run of `make signoff` has finished at the top.
 
 ## Targets and results
 
-The engine's figures come from runs/engine-route-5.rst, the engine of the clean-checkout `make signoff` of commit
-4df2ae3, and its passing sign-off run (runs/reports/engine_signoff.txt, runs/signoff.csv). The top's come from the build of runs/top-route-6.rst, whose stage inputs are those of commit
-daaae49, with its sign-off run (runs/reports/top_signoff.txt) and own checks (runs/reports/top_*.txt,
-runs/reports/flat_timing_*.txt). The top's floorplan and repair have changed since (runs/top-route-7.rst: origins on
-a 13.68 um grid, pin buffers, fanout repair); no sign-off run has read a top built with them yet, so where the
-table gives the current floorplan's size it says so. Both levels'
-sign-off runs (the engine's repeated on its layout, runs/engine-route-4.rst) ran the current bench, and CI runs it
-with coverage and mutants at both levels. The SRAM views are typical-only, so every timing, power and IR figure
-that touches an SRAM is an estimate.
+The engine's figures come from runs/engine-route-6.rst, the engine of the clean-checkout `make signoff` of commit
+c40a21a, and its passing sign-off run (runs/reports/engine_signoff.txt, runs/signoff.csv). The top's come from the
+build of runs/top-route-6.rst, whose stage inputs are those of commit daaae49, with its sign-off run
+(runs/reports/top_signoff.txt) and own checks (runs/reports/top_*.txt, runs/reports/flat_timing_*.txt). The top's
+floorplan, repair and clock have changed since (runs/top-route-7.rst: origins on a 13.68 um grid, pin buffers,
+fanout repair; runs/top-route-9.rst: the clock's root, pin balance and routing capacity); no sign-off run has read
+a top built with them yet, so where the table gives the current floorplan's size or a global-route figure it says
+so. Both levels' sign-off runs ran the current bench, and CI runs it with coverage and mutants at both levels. The
+SRAM views are typical-only, so every timing, power and IR figure that touches an SRAM is an estimate.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| engine setup and hold, extracted, sign-off, both modes | 0 or better | setup +10.0 ps at SS (after two ECO swaps from -1.3 ps), hold +2.7 ps at FF | runs/reports/engine_signoff.txt, runs/engine-route-5.rst |
+| engine setup and hold, extracted, sign-off, both modes | 0 or better | setup +1.2 ps at SS, hold +3.2 ps at FF | runs/reports/engine_signoff.txt, runs/engine-route-6.rst |
 | top setup and hold, extracted, sign-off (partitions as their views) | 0 or better | met in both modes: setup +1.5 ps at SS, hold +7.5 ps at FF | runs/reports/top_signoff.txt, runs/top-route-6.rst |
 | flat setup and hold, extracted, both levels | met at SS and FF | func SS: setup -77.2 ps on 202 top-to-engine endpoints (worst through `u_engine6/syn_data[123]`, whose edge is 523 ps); every hold met (+3.6 ps at FF); shift: met at SS and FF | runs/reports/flat_timing_*.txt |
 | mean cycles per window, 2% workload | at most 800 | 380 | bench run workload |
@@ -49,10 +51,10 @@ that touches an SRAM is an estimate.
 | channels between partitions | at most 12 um | 11.952 to 12.000 um; the current floorplan 11.376 um between columns and 11.52 um at the west edge | runs/reports/top_targets.txt, doc/floorplan_notes.rst |
 | SLVT share | at most 35% | 3.5% engine, 5.4% top | runs/reports/engine_targets.txt, runs/reports/top_targets.txt |
 | scan chains | at most 300 flops | longest 249 (engine), 256 (top); all 20 engine chains and all 180 chains of the top shift on the final netlists | runs/reports/engine_scan_shift.txt, runs/reports/top_scan_shift.txt |
-| insertion delay in a partition, SS | 350 ps | 291.0 ps to the registers, 319.9 ps to the SRAM pins | runs/reports/engine_clocks.txt |
+| insertion delay in a partition, SS | 350 ps | 291.4 ps to the registers, 320.6 ps to the SRAM pins | runs/reports/engine_clocks.txt |
 | insertion delay flat from the clock pin, SS | 595 ps | 557.0 ps to the partitions' flops and SRAM pins, 579.7 ps to the top's flops, 462.5 ps on ring_clk | runs/reports/top_clocks_flat.txt |
-| skew in a partition, SS / FF | 80 ps | 61.8 / 48.7 ps | runs/reports/engine_clocks.txt |
-| skew at the top's own registers, SS / FF | 80 ps | 114.5 / 112.9 ps | runs/reports/top_clocks.txt |
+| skew in a partition, SS / FF | 80 ps | 62.4 / 48.9 ps | runs/reports/engine_clocks.txt |
+| skew at the top's own registers, SS / FF | 80 ps | 114.5 / 112.9 ps after routing; on the global routes of 79ef100 (runs/top-route-9.rst) 50.6 ps at SS, against 138.9 ps on those of c40a21a | runs/reports/top_clocks.txt, runs/top-route-9.rst |
 | skew across boundaries | 100 ps | 121.4 ps at SS (from `u_engine0`'s `edge_valid` register to the link stage's output gate), 101.6 ps at FF | runs/reports/top_clocks_flat.txt |
 | hold buffers | under 8% of cell area | 3.3% engine, 3.6% top | runs/reports/engine_targets.txt, runs/reports/top_targets.txt |
 | static IR drop, partition / top / sum | 1% / 2% / 3% | engine 0.51% VDD, 0.34% VSS; top 1.72% VDD, 1.74% VSS (8.71% and 10.28% in runs/top-route-4.rst); sum 2.22% / 2.08% (`make ir-sum`) (estimates, typical SRAM power) | runs/reports/engine_signoff.txt, runs/reports/top_signoff.txt |
@@ -84,10 +86,11 @@ Closed:
   routed database (and at the top a balance of the partition clock pins by the same swaps), and the hand-off views
   of both levels (`make views`).
 - The engine: rebuilt from synthesis on the current RTL, routed without violations, and signed off whole
-  (SIGNOFF PASS, 29 checks in runs/engine-route-4.rst). Rebuilt again from a clean checkout of 4df2ae3 on another
-  machine (runs/engine-route-5.rst), where detailed routing left one setup miss of 1.3 ps that the ECO stage
-  repaired with two swaps: SIGNOFF PASS (28 checks; the lock is compared only from the project's own checkout).
-  Its own clock, target and scan checks pass on both builds.
+  (SIGNOFF PASS, 29 checks in runs/engine-route-4.rst). Rebuilt again from clean checkouts of 4df2ae3 and c40a21a
+  on two other machines (runs/engine-route-5.rst, runs/engine-route-6.rst): detailed routing takes a different
+  course on each, the first left a setup miss of 1.3 ps that the ECO stage repaired with two swaps, the second
+  none; SIGNOFF PASS on both (28 checks; the lock is compared only from the project's own checkout). Its own clock,
+  target and scan checks pass on every build.
 - The top (runs/top-route-6.rst): setup and hold met at sign-off in both modes; static IR 1.72% / 1.74% with the
   grid drawn around the partitions' supply pins, and the IR sum of both levels within 3%; the gate-level simulation
   passes every item, `scan_reset` included; mutants 90% / 90%; scan shift (180 chains), reset simulation, target
@@ -98,11 +101,15 @@ Closed:
 
 Open (signoff/pending lists every miss with its figure):
 
-- Release 1.0 and the clean-checkout `make signoff` at both levels: the run of 4df2ae3 stopped in the top's detailed
-  routing (runs/top-route-8.rst), which takes about four hours on the current machine.
+- Release 1.0 and the clean-checkout `make signoff` at both levels: the runs of 4df2ae3 and c40a21a stopped in the
+  top's detailed routing (runs/top-route-8.rst, runs/top-route-9.rst).
 - The top's floorplan on the 13.68 um grid with pin buffers (runs/top-route-7.rst) took the router's markers from
   170 to 17 and the repair buffers at global route from 3,299 to 972, but its databases were lost before a sign-off
   run or our own checks read them, so the rows below still give the figures of runs/top-route-6.rst.
+- Top detailed routing with the clock changes of 79ef100 (runs/top-route-9.rst): with no global-route capacity held
+  back, the first pass left 50,891 violations in the strip against 17,395, and the second 26,472; whether it
+  converges within the router's ten passes is not known yet. Every setting that held capacity back brought the
+  clock detours back, so the strip's height (36 um, sized by the link buses) is the next thing to change.
 - Top routing, LVS and DRC (runs/top-route-6.rst): 170 router markers and 10 LVS shorts (70 and 6 in runs/top-route-5.rst), 164 of the
   markers at the partitions' east edges, and 10 DRC spacing markers in the strip's corner below `u_engine0`'s east
   edge. The global router's 0.57 um gcells put every east edge 0.10 um short of a gcell boundary, so that column is
@@ -114,11 +121,14 @@ Open (signoff/pending lists every miss with its figure):
   repeaters every 100 um made those nets worse, not better. They need a strong driver at the strip's edge, sized
   on routed parasitics, or routes through the channels.
 - Flat timing, func SS: setup -77.2 ps on 202 top-to-engine paths through those slow partition inputs.
-- Top clock tree: the `core_clk` partition pins reach 258.9 ps at SS, 13.9 ps over the 245 ps pin budget (the
-  trunk's BUFx12f stages take 40 to 50 ps each, and the post-route balance can only slow); the top's own registers
-  skew by 114.5 ps at SS against 80; crossing skew 121.4 ps at SS and 101.6 ps at FF against 100; clock slew
-  126.8 ps at TT on 66 of the strip's clock pins, whose leaf nets run mostly on M2 and M3 with no non-default
-  rule (review case U1).
+- Top clock tree (runs/top-route-6.rst): the `core_clk` partition pins reach 258.9 ps at SS, 13.9 ps over the
+  245 ps pin budget; the top's own registers skew by 114.5 ps at SS against 80; crossing skew 121.4 ps at SS and
+  101.6 ps at FF against 100; clock slew 126.8 ps at TT on 66 of the strip's clock pins (review case U1). The trace
+  of runs/top-route-9.rst found three causes: a root buffer on the partitions' side (19.7 ps on every pin), a pin
+  balance that chased its own overshoot (9 ps), and the gated subtrees' nets detouring through the crowded strip on
+  the global routes (the registers spread 139 ps there against 37 ps on the tree stage's own clock routes). With
+  79ef100 the global routes hold the pins at 217.6 to 242.7 ps and the registers within 50.6 ps; no routed or
+  extracted figure exists for it yet.
 - The expansion rate is 0.677 on the long list against one, after three attempts (runs/expansion-rate-1.rst,
   runs/expansion-rate-2.rst); the bank read ports limit it now.
 - Each engine's flag-clear toggle is reset only when `core_rst_n` is released after `ring_rst_n` (doc/interface.rst,
