@@ -134,6 +134,41 @@ tracks) has no room to spare for the clock.
 Detailed routing and sign-off of 79ef100
 ----------------------------------------
 
-With no capacity held back the first pass of detailed routing left 50,891 violations (17,395 on c40a21a's
-global routes), most of them shorts, end-of-line keep-outs and spacing on M2 to M4 in the strip, in 27 minutes at
-12 threads.
+With no capacity held back detailed routing does not converge in reach. Violations after each pass, at 12
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - c40a21a (capacity held back)
+     - 79ef100 (none held back)
+   * - 1
+     - 17,395 (23 minutes)
+     - 50,891 (27 minutes)
+   * - 2
+     - 2,992
+     - 26,472
+   * - 3
+     - not run (stopped)
+     - 24,405
+
+The first pass's violations of 79ef100 are shorts (16,200), end-of-line keep-outs (16,900), spacing (7,400),
+end-of-line spacing (4,000) and cut spacing (2,750), 93% of them on M2 to M4 and their vias, three to four times
+c40a21a's on every layer. The third pass took them
+down by 8% only, where runs/top-route-7.rst's took its 2,774 to 2,221 and the fourth to 160. The run was stopped
+after the third pass: at that rate the router's ten passes would end with thousands of markers. Nothing after
+detailed routing was built, and no sign-off run or own check read this top.
+
+What the changes did
+--------------------
+
+- On the global routes the three changes meet the register skew (50.6 ps against 80) and the pin budget (242.7 ps
+  against 245) that the routed tops of runs/top-route-5.rst and runs/top-route-6.rst missed, and they cut the
+  repair buffers from 990 to 301, the wire by 10% and the hold repair's misses to none.
+- The root buffer and the pin balance are kept: they cost nothing elsewhere.
+- The routing capacity cannot stay as it is: the strip is too crowded for detailed routing to realise global
+  routes that use all of M2 to M4 there, and any capacity held back brings the clock detours back. The strip's
+  height is the cause shared by both, so the next floorplan raises it. The die may grow to 181,700 um2, which
+  leaves about 8 um of height at the current width (618.354 x 293.8 um); the top's aspect ratio would go from
+  2.16:1 to 2.10:1.
