@@ -14,10 +14,11 @@ violations after its first two passes, and was stopped in its third to run 79ef1
 How the clock was read
 ----------------------
 
-The databases were read with a scratch script outside the repository that groups the top's ``core_clk`` registers
-by the clock gate or tap above them and traces the latest register and every partition clock pin back to the port,
-stage by stage, at SS. It times the tree stage's database on its own clock routes (as the tree stage does) and the
-global route database on global routes made again for every net with the stage's own settings.
+The databases were read with a script that groups the top's ``core_clk`` registers by the clock gate or tap above
+them and traces the latest register and every partition clock pin back to the port, stage by stage, at SS; it is
+committed since as scripts/clock_groups.tcl. It times the tree stage's database on its own clock routes (as the
+tree stage does) and the global route database on global routes made again for every net with the stage's own
+settings.
 
 .. list-table:: c40a21a, ``core_clk`` at SS (ps)
    :header-rows: 1

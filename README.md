@@ -174,6 +174,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make images-routed` | the routed pictures of both levels in doc/images/ (generated files, committed) |
 | `make scan-shift-ufd_engine`, `make scan-shift-warta_ufd`, `make reset-sim` | own scan and reset simulations |
 | `make targets-LEVEL`, `make clocks-LEVEL`, `make clocks-flat`, `make flat-timing` | own target, clock and flat timing reports |
+| `scripts/clock_groups.tcl` (usage in its header) | the top's `core_clk` registers by gate or tap, the partition pins, and the path to a group's latest register, on clock-only or all-net global routes or a SPEF; a report for reading the tree, with no verdict (runs/top-route-9.rst) |
 | `make expansion-rate`, `make ir-sum` | the long-list expansion rate on engine 0, and the sum of both levels' worst IR drop per rail |
 | `make model` | both Murphi models and their broken variants (outside CI, a few minutes) |
 
