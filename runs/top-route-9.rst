@@ -161,6 +161,11 @@ down by 8% only, where runs/top-route-7.rst's took its 2,774 to 2,221 and the fo
 after the third pass: at that rate the router's ten passes would end with thousands of markers. Nothing after
 detailed routing was built, and no sign-off run or own check read this top.
 
+A last try on 79ef100's tree held back M2 and M3 as before and nothing on M4 to M7. Its global routes held the
+top's registers at 467.9 to 540.1 ps (72.2 ps) and the pins at 232.3 to 250.8 ps, with setup +0.60 ps and hold
++10.01 ps after repair (391 buffers, 617 hold buffers). Detailed routing left 28,623 violations after its first
+pass, most of the excess now on M4, and 12,597 at 90% of its second, where it was stopped to land the records.
+
 What the changes did
 --------------------
 
@@ -170,6 +175,7 @@ What the changes did
 - The root buffer and the pin balance are kept: they cost nothing elsewhere.
 - The routing capacity cannot stay as it is: the strip is too crowded for detailed routing to realise global
   routes that use all of M2 to M4 there, and any capacity held back brings the clock detours back. The strip's
-  height is the cause shared by both, so the next floorplan raises it. The die may grow to 181,700 um2, which
+  height is the cause shared by both, so the next floorplan raises it. Until then the flow holds back the
+  capacity of c40a21a again (flow/warta_ufd/route.tcl), so that the top routes as in runs/top-route-7.rst. The die may grow to 181,700 um2, which
   leaves about 8 um of height at the current width (618.354 x 293.8 um); the top's aspect ratio would go from
   2.16:1 to 2.10:1.

@@ -29,13 +29,14 @@ set route_setup_margin 0
 set route_iterations 10
 
 # GLOBAL ROUTE
-# M2 to M7 keep their whole capacity. With 20 to 30% of each held back, the strip's clock nets below the gates and
-# taps detoured on the global routes: the top's registers spread 504 to 643 ps at SS and the partition pins reached
-# 258 to 274 ps, against 475 to 512 ps and 244 to 260 ps on the tree stage's own clock routes. With nothing held back
-# the same database routes them at 470 to 522 ps and 234 to 255 ps. On the tree of 79ef100, 10% or 15% on every
-# layer leave 83 or 123 ps of register skew (runs/top-route-9.rst). Detailed routing pays for it in the strip:
-# 50,891 violations after its first pass against 17,395. M8 has no capacity (GLOBAL ROUTE LAYERS below).
-set route_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0 M8 1.00}
+# The global router holds back 20 to 30% of M2 to M7 for detailed routing. That costs the clock: the strip's clock
+# nets below the gates and taps detour on the global routes, and the top's registers spread 504 to 643 ps at SS
+# there against 475 to 512 ps on the tree stage's own clock routes. With nothing held back they spread 458 to
+# 508 ps, but detailed routing could not realise those routes in the strip (50,891, 26,472 and 24,405 violations in
+# three passes against 17,395 and 2,992), nor those with M2 and M3 held back alone (28,623 after the first pass);
+# see runs/top-route-9.rst. The strip's height is the cause shared by both. M8 has no capacity (GLOBAL ROUTE LAYERS
+# below).
+set route_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.20 M8 1.00}
 
 # FILL
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R

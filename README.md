@@ -109,8 +109,10 @@ Open (signoff/pending lists every miss with its figure):
 - Top detailed routing with the clock changes of 79ef100 (runs/top-route-9.rst): with no global-route capacity held
   back, the passes left 50,891, 26,472 and 24,405 violations, 93% of them on M2 to M4 in the strip (17,395 and
   2,992 on c40a21a's routes), and the run was stopped. Every setting that held capacity back brought the clock
-  detours back, so the strip's height (36 um, sized by the link buses) is the next thing to change; the die area
-  leaves about 8 um for it.
+  detours back (with M2 and M3 alone held back: 72.2 ps of register skew on the global routes, 28,623 violations
+  after the first pass and 12,597 late in the second), so the strip's height (36 um, sized by the link buses) is
+  the next thing to change; the die area leaves about 8 um for it. Until then the flow holds the capacity of
+  c40a21a back again and keeps 79ef100's root and pin-balance changes.
 - Top routing, LVS and DRC (runs/top-route-6.rst): 170 router markers and 10 LVS shorts (70 and 6 in runs/top-route-5.rst), 164 of the
   markers at the partitions' east edges, and 10 DRC spacing markers in the strip's corner below `u_engine0`'s east
   edge. The global router's 0.57 um gcells put every east edge 0.10 um short of a gcell boundary, so that column is
