@@ -124,11 +124,11 @@ Clock routes
 Clock nets route on M4 to M7. The nets of the two trees and the clock ports carry a non-default rule of twice the
 spacing (0.048 um on M4 and M5, 0.064 um on M6 and M7) at the minimum width, because the kit's width tables allow
 no width between the minimum and five times it. The tree stage routes all clock nets globally before the data
-nets, with the layer adjustments of global routing, and balances on the parasitics of those routes. Since 79ef100
-global routing holds no capacity back on M2 to M7: with 20 to 30% held back, the gated subtrees' nets detoured
-through the lower strip once the data nets were routed, and the top's registers spread over 139 ps on the global
-routes against 37 ps on the tree stage's clock routes; with none held back they spread over 51 ps
-(runs/top-route-9.rst).
+nets, with the layer adjustments of global routing, and balances on the parasitics of those routes. Global routing holds
+back 20 to 30% of M2 to M7. With that, the gated subtrees' nets detour through the lower strip once the data nets
+are routed, and the top's registers spread over 139 ps on the global routes against 37 ps on the tree stage's
+clock routes; with none held back they spread over 51 ps, but detailed routing could not realise those routes in
+the strip (runs/top-route-9.rst). The strip's height is the cause shared by both.
 
 The global router closes the last free layer over a macro when the layer above it lies outside the routing range.
 The partition's abstract obstructs M1 to M6, so with the range ending at M7 the router closed M7 over all
@@ -398,8 +398,8 @@ Open points
   all nets: with capacity held back the gated subtrees' nets detour through the strip (one eight-sink net of 22 um
   took 34.7 ps of wire against 9.1 ps), and the pins came 10 to 15 ps later than on the tree stage's routes. Since
   runs/top-route-6.rst the ECO stage balances the pins again on the extracted routes (15.6 ps of spread left); the
-  latest pin (258.9 ps at SS there) comes under the 245 ps budget only on 79ef100's global routes (242.7 ps), with
-  the partitions' root buffer removed and no capacity held back, and no routed figure exists for that yet.
+  latest pin (258.9 ps at SS there) came under the 245 ps budget only on 79ef100's global routes (242.7 ps), with
+  the partitions' root buffer removed and no capacity held back, which detailed routing could not finish.
   The top's registers keep the tree stage's aim and skewed by 114.5 ps in runs/top-route-6.rst.
 - U4. The groups stay over the 20 ps bound. Aiming each group from its slack on both sides, with the BUFx2 as a
   fine step only, is the planned change.
