@@ -3,7 +3,7 @@ Floorplan notes
 
 The engine partition is a rectangle with its long side on the south edge, where both links enter. Its record
 banks sit along the north edge and its list macros on the east side, so the logic between them and the south pins
-has one contiguous region. The top places the eight partitions in two rows over a 36 um strip along its own south
+has one contiguous region. The top places the eight partitions in two rows over a 44 um strip along its own south
 edge, and that strip holds every top register. All sizes below are derived by the flow from the netlist it places
 (flow/ufd_engine/floorplan.tcl and flow/warta_ufd/floorplan.tcl), so they follow the RTL when it changes.
 
@@ -157,7 +157,7 @@ Top size
 - core width = column offset + 3 x column pitch + engine die width + 12 um, rounded down to 0.054 um, where the
   column pitch is engine die width + 12 um rounded down to 13.68 um (150.48 um), and the column offset is
   2.16 um + 12 um rounded down to 13.68 um, less the 2.16 um margin (11.52 um)
-- core height = 36 um strip + 2 x engine die height + 12 um, rounded down to 0.54 um, plus 0.54 um
+- core height = 44 um strip + 2 x engine die height + 12 um, rounded down to 0.54 um, plus 0.54 um
 - die = core + 2.16 um on every side
 
 Partition origins sit on 13.68 um in x and on 0.192 um in y. Both are multiples of the engine's routing track
@@ -179,9 +179,9 @@ routing overflowed there on M3 and M5 (runs/top-route-2.rst).
    * - engine die
      - 139.104 x 116.640 um
    * - top core
-     - 614.034 x 281.340 um
+     - 614.034 x 289.440 um
    * - top die
-     - 618.354 x 285.660 um (176,639 um2)
+     - 618.354 x 293.760 um (181,648 um2)
 
 The top floorplan is about 546 x 250 um once an engine is near 24,000 cells.
 
@@ -192,11 +192,18 @@ The strip is sized by its horizontal wiring, not by its cells, which fill about 
 run along the strip between the port stages at the south pins and each partition's link stages, so a vertical cut
 through the strip near its centre is crossed by about 970 nets on the placed top (bounding boxes of the placed
 netlist, runs/top-route-2.rst). The partitions use M2 to M6 themselves, so these nets have only the strip's
-horizontal layers. After the global router's adjustments, M2, M4 and M6 give about 47 tracks per um of strip
-height, so the planned 20 um strip holds about 940 tracks. Its global routing still had overflow after ten extra
-passes on a database without a single hold buffer, and after 22 with the hold buffers (runs/top-route-1.rst). At
-36 um the strip holds about 1,700 tracks, which leaves room for Steiner detours, multi-pin nets and the local
-wiring of the cells on M2. The die grows by 15.7 um in height.
+horizontal layers. With 20% of them held back for detailed routing, M2, M4 and M6 give about 47 tracks per um of
+strip height, so the planned 20 um strip held about 940 tracks. Its global routing still had overflow after ten
+extra passes on a database without a single hold buffer, and after 22 with the hold buffers (runs/top-route-1.rst).
+At 36 um the strip held about 1,700 tracks and routed, but only with 20 to 30% of every layer held back, and with
+that the clock nets below the strip's gates and taps detoured on the global routes: the top's registers spread
+139 ps at SS there, against 37 ps on the tree stage's own clock routes (runs/top-route-9.rst). With less held back
+the detours shrank and detailed routing no longer converged.
+
+The strip is therefore as tall as the die area limit allows: 44 um, which takes the die to 618.354 x 293.760 um
+(181,648 um2 of the 181,700 allowed; 45 um would need 182,317). With 10% of M2 to M7 held back, the strip's
+horizontal layers give about 52 tracks per um, about 2,300 in all. On that strip the same netlist's registers
+spread 77 ps on the global routes before repair and 73 ps after it (runs/top-route-10.rst).
 
 Top placement
 -------------

@@ -45,6 +45,10 @@ set m8_spacing 1.1
 set row_phases [lsort -real -unique [lmap partition $partitions {
   expr {fmod([lindex $partition 2] + $pin_centre, $m8_pitch)}
 }]]
+# The phases lie on a circle of one pitch: where they straddle its end, count the low ones one pitch on.
+if {[lindex $row_phases end] - [lindex $row_phases 0] > $m8_pitch / 2} {
+  set row_phases [lsort -real [lmap phase $row_phases {expr {$phase < $m8_pitch / 2 ? $phase + $m8_pitch : $phase}}]]
+}
 if {[lindex $row_phases end] - [lindex $row_phases 0] > $m8_width} {
   error "pdn: the rows' M6 VDD pins lie [expr {[lindex $row_phases end] - [lindex $row_phases 0]}] um apart on the M8 pitch, more than one strap covers"
 }

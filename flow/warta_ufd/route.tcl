@@ -29,14 +29,16 @@ set route_setup_margin 0
 set route_iterations 10
 
 # GLOBAL ROUTE
-# The global router holds back 20 to 30% of M2 to M7 for detailed routing. That costs the clock: the strip's clock
-# nets below the gates and taps detour on the global routes, and the top's registers spread 504 to 643 ps at SS
-# there against 475 to 512 ps on the tree stage's own clock routes. With nothing held back they spread 458 to
-# 508 ps, but detailed routing could not realise those routes in the strip (50,891, 26,472 and 24,405 violations in
-# three passes against 17,395 and 2,992), nor those with M2 and M3 held back alone (28,623 after the first pass);
-# see runs/top-route-9.rst. The strip's height is the cause shared by both. M8 has no capacity (GLOBAL ROUTE LAYERS
-# below).
-set route_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.20 M8 1.00}
+# The global router holds back 10% of M2 to M7 for detailed routing. Capacity held back costs the clock: the strip's
+# clock nets below the gates and taps detour on the global routes. On the 36 um strip the top's registers spread
+# 139 ps at SS on global routes with 20 to 30% held back, 83 ps with 10% and 51 ps with none, but with none
+# detailed routing could not realise the routes (50,891, 26,472 and 24,405 violations in three passes against
+# 17,395 and 2,992), nor with M2 and M3 held back alone (28,623 after the first pass); see runs/top-route-9.rst.
+# On the 44 um strip (setup.tcl) the same placement spreads them 114 ps with 20 to 30% held back, 86 ps with 10% on
+# M4 to M7 and 25 to 30% on M2 and M3, 77 ps with 10% everywhere and 60 ps with none, and detailed routing of the
+# 10% routes left 21,724 violations after its first pass (runs/top-route-10.rst). M8 has no capacity (GLOBAL ROUTE
+# LAYERS below).
+set route_adjustments {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10 M8 1.00}
 
 # FILL
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R

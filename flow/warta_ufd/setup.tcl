@@ -21,7 +21,8 @@ set scan_order_by_gate 1                  ;# the strip's link stages interleave,
 set partition_master ufd_engine
 set partition_columns 4
 set partition_channel 12.0
-set strip_height 36.0                     ;# sized by the link buses' horizontal tracks, not by cell area
+set strip_height 44.0                     ;# sized by the link buses' horizontal tracks and the clock's detours, not
+                                          ;# by cell area; the die area limit leaves no more (doc/floorplan_notes.rst)
 set core_margin 2.16
 set min_row_width 6.0
 set partition_pdn_halo 1.08               ;# rows and straps stop short of the partitions' south and north edges
