@@ -311,6 +311,16 @@ stood that hour; their records say which RTL they read.
      - 0
      - see the record
      - see the record
+   * - top-route-10
+     - 6354666 with a 44 um strip (9d391db's settings)
+     - warta_ufd
+     - first pass of detailed routing, stopped
+     - +20.94 (global route)
+     - 0
+     - -16.46 (global route)
+     - 0
+     - 21,724 after pass 1
+     - 4,125.3
    * - mutants-3
      - 3226d71 (RTL of 766b454)
      - warta_ufd
