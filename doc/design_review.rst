@@ -111,7 +111,7 @@ balance per corner) against the requirements, doc/plan.rst and doc/clock_plan.rs
      - minor
      - Each link stage's ungated registers have a tap of their own aimed at their partition (flow/warta_ufd/clock.tcl).
      - the tree stage's log of runs/top-route-3.rst; the top's sign-off run
-   * - T8. The top's own scan pins stand at 48 to 74 um on the west edge, above the 36 um strip that holds their flops
+   * - T8. The top's own scan pins stand at 48 to 74 um on the west edge, above the 36 um strip that holds their flops (49.5 to 75.7 um over the 44 um strip since 9d391db)
      - minor
      - None needed: routing converged. The floorplan notes no longer say the pins face the strip.
      - the top's routing

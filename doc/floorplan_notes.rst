@@ -236,8 +236,9 @@ Top pins
      - ``ring_clk ring_rst_n ring_in_valid ring_in_data[0..31] ring_out_valid ring_out_data[0..31] scan_en``, then
        ``scan_in`` and ``scan_out`` of chains 160 to 179, then chains 0 to 159, south to north
 
-The top's own chains come first on the west edge, next to the ring pins. With the 36 um strip they stand at 48 to
-74 um, beside the west column rather than beside the strip that holds their flops.
+The top's own chains come first on the west edge, next to the ring pins. With the 44 um strip they stand at 49.5 to
+75.7 um (48 to 74 um on the 36 um strip), beside the west column rather than beside the strip that holds their
+flops.
 
 Top layers and supply
 ---------------------
