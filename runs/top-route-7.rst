@@ -17,7 +17,8 @@ and 7138eea for the misses of runs/top-route-6.rst:
 
 ``make -f flow/flow.mk THREADS=12 gds-warta_ufd`` from the floorplan. The databases of this build were lost with
 the machine it ran on, before ``signoff run`` and the own checks had read them, so this record holds the flow's
-own figures only. The clean-checkout release build of runs/release-1.0.rst reran the same stage inputs.
+own figures only. The clean-checkout build of runs/top-route-8.rst reran the same stage inputs as far as detailed
+routing.
 
 Floorplan
 ---------
