@@ -1,10 +1,10 @@
 Chip integration notes
 ======================
 
-The chip takes Warta-UFD as one hard macro, ``warta_ufd``, of 618.354 x 285.660 um (176,639 um2) in the current
-floorplan (runs/top-route-7.rst); the last top that a sign-off run read was 620.514 x 285.660 um (177,256 um2,
-runs/top-route-6.rst, runs/reports/top_targets.txt). The macro holds the eight ``ufd_engine`` partitions in two rows
-over a 36 um strip along its south edge, and the strip holds every top register. The chip sees two clocks, two
+The chip takes Warta-UFD as one hard macro, ``warta_ufd``, of 618.354 x 293.760 um (181,648 um2), the die of the
+clean-checkout build of runs/clean-signoff-1.rst, whose top is not signed off. The macro holds the eight
+``ufd_engine`` partitions in two rows over a 44 um strip along its south edge, and the strip holds every top
+register. The chip sees two clocks, two
 reset pins, the syndrome and grown-edge links on the south edge, and the register ring and the scan ports on the
 west edge. The north and east edges carry no pins. Signals use M2 to M7 inside the macro, and M8 and M9 carry its
 supply, with the supply pins on M9. The ports, link formats and registers are given in doc/interface.rst, and these

@@ -321,6 +321,16 @@ stood that hour; their records say which RTL they read.
      - 0
      - 21,724 after pass 1
      - 4,125.3
+   * - clean-signoff-1
+     - 9d391db, clean checkout (engine built on 6354666, same inputs)
+     - both
+     - make signoff: engine SIGNOFF PASS, top SIGNOFF FAIL
+     - +1.2 engine, +2.7 top
+     - 0
+     - +3.2 engine, -16.4 top (FF)
+     - 0
+     - engine 0, top 45 routing markers, DRC clean
+     - 5,277.4 engine, 4,077.4 top
    * - mutants-3
      - 3226d71 (RTL of 766b454)
      - warta_ufd

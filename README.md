@@ -114,6 +114,8 @@ Open (signoff/pending lists every miss with its figure):
   partitions (`u_engine7`, `u_engine5`), which the partitions' own output drivers take about 130 um across the south
   row; those outputs need a repeater at the partition's edge, as the inputs have. Clock slew: 91.8 ps at TT on 6 of
   the strip's clock pins against 60 (126.8 ps on 66 pins before).
+- doc/clock_plan.rst and the latency and budget tables of doc/integration.rst still give the top of
+  runs/top-route-6.rst; the figures of runs/clean-signoff-1.rst are in the table above and in runs/reports/.
 - The expansion rate is 0.677 on the long list against one, after three attempts (runs/expansion-rate-1.rst,
   runs/expansion-rate-2.rst); the bank read ports limit it now.
 - Each engine's flag-clear toggle is reset only when `core_rst_n` is released after `ring_rst_n` (doc/interface.rst,
