@@ -124,11 +124,15 @@ Clock routes
 Clock nets route on M4 to M7. The nets of the two trees and the clock ports carry a non-default rule of twice the
 spacing (0.048 um on M4 and M5, 0.064 um on M6 and M7) at the minimum width, because the kit's width tables allow
 no width between the minimum and five times it. The tree stage routes all clock nets globally before the data
-nets, with the layer adjustments of global routing, and balances on the parasitics of those routes. Global routing holds
-back 20 to 30% of M2 to M7. With that, the gated subtrees' nets detour through the lower strip once the data nets
-are routed, and the top's registers spread over 139 ps on the global routes against 37 ps on the tree stage's
-clock routes; with none held back they spread over 51 ps, but detailed routing could not realise those routes in
-the strip (runs/top-route-9.rst). The strip's height is the cause shared by both.
+nets, with the layer adjustments of global routing, and balances on the parasitics of those routes. Global routing
+holds back 10% of M2 to M7 for detailed routing (``route_adjustments`` in ``flow/warta_ufd/route.tcl``). Capacity
+held back makes the gated subtrees' nets below the strip's gates and taps detour once the data nets are routed. On
+the former 36 um strip, with 20 to 30% held back, the top's registers spread over 139 ps on the global routes, and
+with none held back detailed routing could not realise the routes (runs/top-route-9.rst). The strip is now 44 um
+high. On it, runs/top-route-10.rst measured the spread at SS on the global routes of all nets before repair, and
+found 114.0 ps with 20 to 30% held back, 77.3 ps with 10% and 59.8 ps with none. At 10% the global-route stage's
+repair left 73.2 ps. The first pass of detailed routing ended with 21,724 violations, against 21,128 in
+runs/top-route-6.rst, whose routing went on to 170 markers, and the trial was stopped in its second pass.
 
 The global router closes the last free layer over a macro when the layer above it lies outside the routing range.
 The partition's abstract obstructs M1 to M6, so with the range ending at M7 the router closed M7 over all
@@ -183,17 +187,17 @@ The balance works on the global routes, and each offset is taken at SS and at FF
   grows by half its remaining length per step, with the buffer delays timed again after each step.
 - The log prints each group's offset at SS and at FF, and warns when one stays more than 20 ps off.
 
-The two sides do not scale alike between the corners. The partition's tree keeps 67% of its SS delay at FF (154.7
-against 232.2 ps), while the top's SLVT chain buffers keep only a little over half. A group that meets its partition
-at SS is therefore early at FF, and the balance splits the difference between the two corners (U4). The BUFx2 keeps
-less of its delay at FF than the BUFx4, so it also moves the two corners apart.
+The two sides do not scale alike between the corners. The partition's tree keeps 67% of its SS delay at FF (154.5
+against 231.9 ps in runs/clean-signoff-1.rst), while the top's SLVT chain buffers keep only a little over half. A
+group that meets its partition at SS is therefore early at FF, and the balance splits the difference between the two
+corners (U4). The BUFx2 keeps less of its delay at FF than the BUFx4, so it also moves the two corners apart.
 
 Engine figures
 --------------
 
-The figures come from the signed-off engine of runs/engine-route-4.rst (``make clocks-ufd_engine``,
-runs/reports/engine_clocks.txt), on the extracted parasitics of the routed database, with the SDC's driving cell on
-the clock port.
+The figures come from the signed-off engine of runs/engine-route-6.rst, whose final database runs/clean-signoff-1.rst
+rebuilt with the same SHA-256 and measured again (``make clocks-ufd_engine``, runs/reports/engine_clocks.txt). They
+are taken on the extracted parasitics of the routed database, with the SDC's driving cell on the clock port.
 
 .. list-table:: Engine clock arrivals (ps)
    :header-rows: 1
@@ -203,36 +207,36 @@ the clock port.
      - FF
      - limit
    * - ``core_clk`` registers (4,718), min / mean / max
-     - 229.2 / 256.4 / 291.0
-     - 143.5 / 164.8 / 192.2
+     - 229.0 / 256.1 / 291.4
+     - 143.3 / 164.5 / 192.1
      -
    * - ``core_clk`` SRAM pins (18), min / mean / max
-     - 247.0 / 289.4 / 319.9
-     - 152.6 / 183.2 / 201.4
+     - 247.5 / 289.7 / 320.6
+     - 153.3 / 183.5 / 202.2
      -
    * - ``core_clk`` insertion delay, latest sink
-     - 319.9
-     - 201.4
+     - 320.6
+     - 202.2
      - 350
    * - ``core_clk`` skew between registers
-     - 61.8
-     - 48.7
+     - 62.4
+     - 48.9
      - 80
    * - mean SRAM pin lead on the register mean
-     - -33.0
-     - -18.4
+     - -33.6
+     - -19.0
      - -35 to 60
    * - ``core_clk`` clock gate pins (72), min / mean / max
-     - 128.2 / 180.0 / 215.4
-     - 85.1 / 114.0 / 133.4
+     - 129.0 / 179.5 / 216.0
+     - 86.0 / 113.6 / 134.3
      - 350
    * - ``ring_clk`` registers (187), min / mean / max
-     - 95.7 / 100.4 / 105.5
-     - 57.7 / 62.8 / 67.0
+     - 95.8 / 100.4 / 105.5
+     - 57.7 / 62.8 / 67.5
      - 150
    * - ``ring_clk`` skew between registers
+     - 9.7
      - 9.8
-     - 9.3
      - 80
    * - ``ring_clk`` clock gate pin (1)
      - 54.4
@@ -241,7 +245,7 @@ the clock port.
 
 The clock report takes the 18 SRAM pins together (two on each of the eight record banks, one on each of the two
 list memories), so it gives no routed figure per macro type. The leads aimed per type come from the tree stage's
-log, in its last round:
+log of the same build, in its last round:
 
 .. list-table:: SRAM leads aimed at the tree stage (ps)
    :header-rows: 1
@@ -251,82 +255,98 @@ log, in its last round:
      - lead aimed
    * - record bank, fakeregfile_128x64 (8, ``rclk`` and ``wclk``)
      - -13.8 / 337.9, 7.2 (``g_bank[5]``)
-     - -15.0 on all eight (lower bound)
+     - -15.0 (lower bound) on seven, -13.2 on ``g_bank[6]``
    * - list memory, fakeram7_256x32 (2, ``clk``)
      - 119.7 / 548.4, -16.4 (``g_list[0]``)
      - 7.5 (``g_list[0]``), -4.3 (``g_list[1]``)
 
-Over the 18 pins the aim averages -13.2 ps, and the routed mean lead is -33.0 ps at SS, so the taps landed about
-20 ps late, at the edge of what the report's lower bound allows for. At that lead the SRAM pins set the engine's
-insertion delay (319.9 against 291.0 ps for the registers at SS). The engine is inside its 350 ps but above the
-planned 300 ps. The clock report keeps the SDC's driving cell on the port, which the views leave off, and its
-register mean runs 24.2 ps later than the views' latency at SS (256.4 against 232.2 ps).
+The banks' 16 pins are aimed at -15.0 or -13.2 ps, and the routed mean lead is -33.6 ps at SS, so the taps landed
+about 20 ps late, at the edge of what the report's lower bound allows for. At that lead the SRAM pins set the
+engine's insertion delay (320.6 against 291.4 ps for the registers at SS). The engine is inside its 350 ps but above
+the planned 300 ps. The clock report keeps the SDC's driving cell on the port, which the views leave off, and its
+register mean runs later than the views' latency at SS (256.1 against 231.9 ps).
 
 Top figures
 -----------
 
-The top of runs/top-route-6.rst, built on that engine, is routed to GDS. On the routed top the flat insertion delay
-is 557.0 ps at SS to the partitions' flops and SRAM pins (375.8 ps at FF), 579.7 ps to the top's own flops and
-462.5 ps on ``ring_clk``, all within 595 ps. The crossing skew is 121.4 ps at SS and 101.6 ps at FF against 100,
-worst from ``u_engine0``'s ``edge_valid`` register to the link stage's output gate at SS. The ``core_clk``
-partition pins reach 258.9 ps, 13.9 ps over their 245 ps budget, and the top's own registers skew by 114.5 ps at SS
-against 80 (runs/reports/top_clocks.txt and top_clocks_flat.txt). The tree stage's figures follow, then the routed
-ones per partition.
+The top of runs/clean-signoff-1.rst, a clean-checkout ``make signoff`` of 9d391db, is built on that engine and
+routed to GDS. On the routed top the flat insertion delay at SS is 536.4 ps to the partitions' flops and SRAM pins
+(371.2 ps at FF), 530.9 ps to the top's own flops and 431.9 ps to the partitions' ``ring_clk`` flops, all within
+595 ps. The ``core_clk`` partition pins reach 237.7 ps at SS, inside their 245 ps budget, and the ``ring_clk`` pins
+346.4 ps against 445. Two limits are missed. The top's own registers skew by 96.8 ps at SS and 87.9 ps at FF against
+80. The crossing skew is 131.7 ps at SS against 100, worst from ``u_engine7``'s ``edge_valid`` register to the
+clock pin of the link stage's skid gate (``g_link[7].u_edge_link.u_skid_gate``), and 84.5 ps at FF. These figures
+are in runs/reports/top_clocks.txt and top_clocks_flat.txt. The tree stage's figures follow, then the routed ones
+per partition.
 
-.. list-table:: Top clock figures at the tree stage (ps)
+.. list-table:: Top clock figures at the tree stage, runs/clean-signoff-1.rst (ps)
    :header-rows: 1
 
    * - quantity
      - ``core_clk``
      - ``ring_clk``
    * - partition latency, SS (views) / FF (timed)
-     - 232.2 / 154.7
-     - 78.6 / 54.2
+     - 231.9 / 154.5
+     - 78.7 / 54.3
    * - partition clock pins at SS, min to max
-     - 250.9 to 265.4
-     - 382.6 to 389.1
+     - 232.4 to 246.9
+     - 370.1 to 374.3
    * - partition clock pins at FF, min to max
-     - 159.3 to 166.6
-     - 242.2 to 257.2
-   * - latest pin plus the engine's latest sink, SS (estimate)
-     - 585.3 (265.4 + 319.9)
-     - 490.5 (385.0 + 105.5)
+     - 146.8 to 160.1
+     - 234.6 to 250.4
+   * - worst register group off its target, SS / FF
+     - 25.4 / 28.6
+     - 25.4 / 26.9
 
-The balance starts from pins 218.4 to 249.6 ps at SS and delays the early ones to the latest, so the latest
-natural pin sets the result, 8.8 ps later than in runs/top-route-4.rst. The flat estimates take the engine's
-arrivals with the SDC's driving cell, so they err late.
+The figures are read from the tree stage's log of that build. The latencies agree with the views' arrivals report
+at SS and with the separate FF session. The balance starts from ``core_clk`` pins at 208.9 to 239.8 ps at SS and
+delays the early ones to the latest, so the latest natural pin sets the result. At this stage it lay just over the
+pin budget. The ``ring_clk`` pins start at 211.5 to 370.5 ps and end at 370.1 to 374.3 ps. On both clocks some
+register groups stay more than 20 ps off their targets (U4).
 
-.. list-table:: Top timing, partitions as their views (ps)
+.. list-table:: Top timing, partitions as their views, runs/clean-signoff-1.rst (ps)
    :header-rows: 1
 
    * - quantity
      - value
    * - setup / hold after the tree's repair, placement estimate
-     - +9.6 / +9.6 (290 hold buffers)
+     - +9.95 / +9.13 (66 hold buffers)
    * - setup at SS before repair on global routes
-     - -116.4 (the bounded path from ``core_rst`` into the ring master's status synchronizer)
-   * - hold at FF before repair on global routes
-     - -86.5 on 1,541 endpoints (worst into ``g_link[4].u_edge_link.out_data[26]``)
-   * - setup at SS / hold at FF after repair on global routes
-     - +0.1 / -11.3 (RSZ-0064)
+     - -63.5 on six endpoints (worst from the ``edge_ready`` input into the enable of ``u_collect.u_count_gate``)
+   * - hold before repair on global routes
+     - -30.9 on 783 endpoints (worst into ``g_link[0].u_edge_link.in_ready``)
+   * - setup at SS / hold after repair on global routes
+     - +4.3 / -22.5 (four hold buffers, RSZ-0064)
    * - setup at SS / hold at FF after routing, extracted
-     - -24.9 (five endpoints) / +5.0
+     - -17.4 (three endpoints) / -16.4 (48 endpoints)
    * - setup at SS / hold at FF after the ECO stage's swaps and clock balance, extracted
-     - +2.4 / +5.0
+     - +2.7 / -16.4 (47 endpoints)
    * - global routing overflow
      - 0
 
-The pins come from ``make clocks-warta_ufd`` on the routed top, which lists every partition clock pin under its own
-clock, and the register means from ``make clocks-flat`` (runs/reports/top_clocks.txt and top_clocks_flat.txt, both
-on the build of runs/top-route-6.rst). Detailed routing spread the pins over 34.5 ps at SS (222.4 to 256.9 ps),
-against 14.5 ps at the tree stage that the balance used (U1). The ECO stage then balances them on the extracted
-routes (``flow/warta_ufd/balance.tcl``): clock cells that drive only partition pins take the next slower flavour
-while no pin passes the latest and the partitions' pins keep their setup and hold. Its 21 swaps left the pins at
-243.3 to 258.9 ps (15.6 ps); ``u_engine7`` stays 13.6 ps early, because its own two buffers reached RVT. The balance
-cannot bring the latest pin earlier, and it leaves the top's registers alone, since the port budgets follow their
-mean.
+These come from the stage reports and logs of that build (build/warta_ufd/reports/4_cts.rpt, 5_groute.rpt,
+5_groute_repaired.rpt and 5_eco.rpt). The global-route stage does not print the corner of its hold figures. Repair
+on the global routes added only four hold buffers, and the ECO stage can only swap cell flavours, so the hold miss
+at FF reaches the sign-off run as it was (-16.4 ps on 47 endpoints, runs/reports/top_signoff.txt). The run record
+traces it to the link stages' registers, which are clocked 72 to 84 ps after the port stages' and the partitions'
+registers at FF on the routed strip.
+Since runs/top-route-11.rst the global-route stage repairs hold a second time and puts delay cells in front of the
+endpoints left under its 10 ps margin (doc/floorplan_notes.rst, Top hold).
 
-.. list-table:: Clock arrival per partition, routed top (ps)
+The pins per partition come from ``make clocks-warta_ufd`` on the routed top, whose report lists every partition
+clock pin under its own clock (build/warta_ufd/reports/clocks_SS.rpt and clocks_FF.rpt). The register means come
+from ``make clocks-flat``, whose report lists each partition's register mean (build/flat/clocks_SS.rpt and
+clocks_FF.rpt). The committed excerpts, runs/reports/top_clocks.txt and top_clocks_flat.txt, keep only the ranges.
+Detailed routing moved the ``core_clk`` pins to 205.6 to 237.4 ps at SS (31.8 ps of spread), against 232.4 to
+246.9 ps at the tree stage that the balance used (U1). The ECO stage then balances them on the extracted routes
+(``flow/warta_ufd/balance.tcl``). Clock cells that drive only partition pins take the next slower flavour while no
+pin passes the latest and the partitions' pins keep their setup and hold. The balance aimed at 237.4 ps, and its 14
+swaps (10 more were refused) left the pins at 227.7 to 237.7 ps (9.9 ps, build/warta_ufd/reports/5_balance.rpt).
+``u_engine7`` and ``u_engine3`` stay earliest, at 227.7 and 229.0 ps. The balance cannot bring the latest pin
+earlier, and it leaves the top's registers alone (434.2 to 530.9 ps at SS after it), since the port budgets follow
+their mean.
+
+.. list-table:: Clock arrival per partition, routed top of runs/clean-signoff-1.rst (ps)
    :header-rows: 1
 
    * - partition
@@ -337,70 +357,74 @@ mean.
      - register mean, FF
    * - ``u_engine0``
      - south
-     - 258.9
-     - 171.1
-     - 493.5
-     - 326.5
+     - 236.2
+     - 166.5
+     - 470.9
+     - 321.6
    * - ``u_engine1``
      - south
-     - 256.9
-     - 183.0
-     - 491.4
-     - 338.5
+     - 237.7
+     - 171.6
+     - 471.9
+     - 326.9
    * - ``u_engine2``
      - south
-     - 256.9
-     - 178.6
-     - 491.5
-     - 334.1
+     - 237.2
+     - 168.6
+     - 471.4
+     - 323.7
    * - ``u_engine3``
      - south
-     - 255.7
-     - 169.7
-     - 490.6
-     - 324.9
+     - 229.0
+     - 156.0
+     - 463.8
+     - 311.2
    * - ``u_engine4``
      - north
-     - 251.2
-     - 182.8
-     - 486.7
-     - 338.6
+     - 233.8
+     - 177.1
+     - 469.2
+     - 333.2
    * - ``u_engine5``
      - north
-     - 258.6
-     - 184.0
-     - 493.5
-     - 339.2
+     - 237.3
+     - 178.5
+     - 471.4
+     - 333.6
    * - ``u_engine6``
      - north
-     - 258.6
-     - 182.0
-     - 493.1
-     - 337.1
+     - 235.9
+     - 176.1
+     - 470.1
+     - 331.0
    * - ``u_engine7``
      - north
-     - 243.3
-     - 169.2
-     - 478.9
-     - 324.8
+     - 227.7
+     - 162.5
+     - 463.0
+     - 317.8
+
+The ``ring_clk`` pins of the same reports lie at 316.9 to 346.4 ps at SS and 234.7 to 259.4 ps at FF.
 
 Open points
 -----------
 
-- U1. The balance rests on placement and global routes, and detailed routing moved the partition pins by up to
-  33 ps in each of the three builds routed so far. A scratch timing of the routed database of runs/top-route-5.rst
-  at SS, once on its extraction and once on the placement estimate, puts the differences on a few stages rather
-  than spread along the paths: the node ``clktree_core_clk_0_1`` (shared by ``u_engine1`` and ``u_engine5``) is
-  15.6 ps slower routed, the leaf buffer of ``u_engine7`` 20.1 ps faster and the delay buffer
-  ``clkdelay_core_clk_9_0`` of ``u_engine6`` 15.4 ps faster, while the root stages agree within 5 ps. The balance's
-  global routes hold only the clock nets, and the global-route stage routes those nets again among all the others,
-  so the balance never sees the layers that they end on. runs/top-route-9.rst tested this on the global routes of
-  all nets: with capacity held back the gated subtrees' nets detour through the strip (one eight-sink net of 22 um
-  took 34.7 ps of wire against 9.1 ps), and the pins came 10 to 15 ps later than on the tree stage's routes. Since
-  runs/top-route-6.rst the ECO stage balances the pins again on the extracted routes (15.6 ps of spread left); the
-  latest pin (258.9 ps at SS there) came under the 245 ps budget only on 79ef100's global routes (242.7 ps), with
-  the partitions' root buffer removed and no capacity held back, which detailed routing could not finish.
-  The top's registers keep the tree stage's aim and skewed by 114.5 ps in runs/top-route-6.rst.
+- U1. The balance rests on placement and global routes, and detailed routing moves the partition pins. In the
+  three builds routed up to runs/top-route-6.rst it moved them by up to 33 ps. A scratch timing of the routed
+  database of runs/top-route-5.rst at SS, once on its extraction and once on the placement estimate, puts the
+  differences on a few stages rather than spread along the paths: the node ``clktree_core_clk_0_1`` (shared by
+  ``u_engine1`` and ``u_engine5``) is 15.6 ps slower routed, the leaf buffer of ``u_engine7`` 20.1 ps faster and the
+  delay buffer ``clkdelay_core_clk_9_0`` of ``u_engine6`` 15.4 ps faster, while the root stages agree within 5 ps.
+  The balance's global routes hold only the clock nets, and the global-route stage routes those nets again among
+  all the others, so the balance never sees the layers that they end on. runs/top-route-9.rst tested this on the
+  global routes of all nets: with capacity held back the gated subtrees' nets detour through the strip (one
+  eight-sink net of 22 um took 34.7 ps of wire against 9.1 ps), and the pins came 10 to 15 ps later than on the
+  tree stage's routes. Since runs/top-route-6.rst the ECO stage balances the pins again on the extracted routes. In
+  runs/clean-signoff-1.rst, on the 44 um strip of 9d391db, the pins lay at 232.4 to 246.9 ps at SS after the tree
+  stage and at 205.6 to 237.4 ps after routing, and the ECO stage's balance left 227.7 to 237.7 ps. The 245 ps pin
+  budget is now met on the routed top. The top's registers keep the tree stage's aim, and their skew stays open. It
+  is 96.8 ps at SS in that build, against 73.2 ps on the repaired global routes of the trial in
+  runs/top-route-10.rst.
 - U4. The groups stay over the 20 ps bound. Aiming each group from its slack on both sides, with the BUFx2 as a
   fine step only, is the planned change.
 - U5. The port stages are aimed at the partitions' mean, which only the link stages need, and the late clock takes

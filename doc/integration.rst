@@ -10,12 +10,15 @@ west edge. The north and east edges carry no pins. Signals use M2 to M7 inside t
 supply, with the supply pins on M9. The ports, link formats and registers are given in doc/interface.rst, and these
 notes cover what the chip needs around them.
 
-The macro is not signed off yet. Its figures below come from two builds, and each names its run record:
+The macro is not signed off yet. Its figures below come from three builds, and each names its run record:
 
 - the engine of the current RTL (runs/engine-route-4.rst, rebuilt from a clean checkout in runs/engine-route-5.rst),
   routed, extracted and passed by a whole sign-off run (SIGNOFF PASS),
-- the top built on that engine (runs/top-route-6.rst), routed to GDS and extracted, whose sign-off run leaves the
-  items listed in signoff/pending open (runs/reports/top_signoff.txt).
+- the top built on that engine (runs/top-route-6.rst), routed to GDS and extracted, whose sign-off run left the
+  items then listed in signoff/pending open,
+- the clean-checkout ``make signoff`` of 9d391db (runs/clean-signoff-1.rst), whose engine passes its sign-off run
+  and whose top does not (runs/reports/top_signoff.txt). The top's figures below come from this build, except
+  the correlation of the views and the top's LEF and Liberty, which come from runs/top-route-6.rst.
 
 Where the routed top has no figure for something, we say so.
 
@@ -147,11 +150,37 @@ Every port delay in the SDCs counts from the clock arrival at the block's regist
 arrival (``at_mean_arrival``, which names that register's clock pin as ``-reference_pin``). The chip's registers
 on the links must therefore be balanced to that arrival. The top's tree aims its own register groups at the
 partitions' mean register arrival, that is the partition clock pin plus the partition's register mean from its
-pin. On the routed top of runs/top-route-6.rst the partitions' register means come to 478.9 to 493.5 ps at SS and
-324.8 to 339.2 ps at FF, the top's own registers sit at 465.2 / 507.8 / 579.7 ps at SS (min / mean / max), and the
-latest engine sink is at 557.0 ps against the flat 595 ps (runs/reports/top_clocks_flat.txt). The partitions' clock
-pins spread from 243.3 to 258.9 ps at SS after the ECO stage's balance, 13.9 ps over the 245 ps pin budget
-(runs/reports/top_clocks.txt).
+pin. The arrivals on the routed top of runs/clean-signoff-1.rst are given below. The partitions' register means
+come from the per-partition lines of the flat clock report (``make clocks-flat``, build/flat/clocks_SS.rpt and
+clocks_FF.rpt), which the committed excerpt runs/reports/top_clocks_flat.txt leaves out. The other figures are in
+that excerpt and in runs/reports/top_clocks.txt.
+
+.. list-table:: ``core_clk`` arrivals on the routed top, runs/clean-signoff-1.rst (ps)
+   :header-rows: 1
+
+   * - quantity
+     - SS
+     - FF
+     - limit
+   * - partitions' register means, earliest to latest partition
+     - 463.0 to 471.9
+     - 311.2 to 333.6
+     -
+   * - top's own registers, min / mean / max
+     - 434.2 / 473.8 / 530.9
+     - 292.3 / 331.6 / 380.2
+     - 595
+   * - latest engine sink (flops and SRAM pins)
+     - 536.4
+     - 371.2
+     - 595
+   * - partition clock pins, after the ECO stage's balance
+     - 227.7 to 237.7
+     - 156.0 to 178.5
+     - 245
+
+The partition clock pins meet their budget at both corners. The top's own registers do not meet the 80 ps skew
+limit (96.8 ps at SS and 87.9 ps at FF), and doc/clock_plan.rst gives the figures per partition.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -237,7 +266,8 @@ Timing with the views
 The top's own timing and its sign-off run see each partition through its Liberty view. ``make correlation``
 (runs/reports/correlation.txt) compares the worst slack of each path class in that session with flat timing of
 both levels' netlists and SPEF on the routed top of runs/top-route-6.rst. The difference is the views' slack minus
-the flat slack, so a positive difference is optimism of the views.
+the flat slack, so a positive difference is optimism of the views. The correlation was not rerun on the build of
+runs/clean-signoff-1.rst, and that build's flat figures are given under Known limits.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -339,7 +369,7 @@ Bump array
 
 The top's IR drop is computed with the macro fed from an area array of bumps, not from its whole M9 grid. The
 array is written from the top's final DEF into signoff/warta_ufd.power.toml by ``make power-sources``
-(scripts/bump_sources.py), here from the final DEF of runs/top-route-6.rst.
+(scripts/bump_sources.py), here from the final DEF of runs/clean-signoff-1.rst.
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +381,11 @@ array is written from the top's final DEF into signoff/warta_ufd.power.toml by `
    * - pitch
      - 43.2 um in x, 45.0 um in y
    * - bump centres
-     - x = 7.857 + 43.2 j (j = 0 to 14), y = 30.33 + 45 i (i = 0 to 5), VDD where i + j is even
+     - centred on the die, VDD where row i plus column j is even (i and j counted from 0 at the south-west
+       bump), points listed in signoff/warta_ufd.power.toml
    * - pad
-     - 16 um, feeding every M9 stripe of its own net under it at points 2 um apart (1,188 points a net)
+     - 16 um, feeding every M9 stripe of its own net under it at points 2 um apart (1,161 VDD and 810 VSS points,
+       runs/reports/top_signoff.txt)
 
 The sources sit on the M9 stripes, so the IR figures cover the drop inside the macro from M9 down to the cells.
 The bumps' and the package's own drop are outside them.
@@ -379,15 +411,14 @@ its last whole sign-off run and holds the sum to 3% of the supply.
      - the sign-off run of runs/engine-route-4.rst, with typical SRAM power (estimate)
    * - ``warta_ufd``
      - 2
-     - 1.72
-     - 1.74
-     - the sign-off run of runs/top-route-6.rst, worst at the middle of ``u_engine7`` (VDD) and ``u_engine6`` (VSS)
-       (runs/reports/top_signoff.txt)
+     - 1.66
+     - 1.91
+     - the sign-off run of runs/clean-signoff-1.rst (the place of the worst drop was not reported)
    * - sum
      - 3
-     - 2.22
-     - 2.08
-     - ``make ir-sum``
+     - 2.17
+     - 2.25
+     - ``make ir-sum`` in runs/clean-signoff-1.rst
 
 The drop analysis at the top draws each partition's current from the middle of its M6 supply pins, so the top's
 figure is the drop to those points and an estimate of its share; the partition's own run covers the rest. Power is
@@ -443,23 +474,23 @@ repeaters only. Every chain holds flops of one clock, so no lockup latch is need
    * - 20e to 20e + 18 (e = 0 to 7)
      - engine core chains
      - ``core_clk``
-     - 248 or 249 (runs/engine-route-4.rst, runs/reports/engine_scan_shift.txt)
+     - 248 or 249 (runs/clean-signoff-1.rst, runs/reports/engine_scan_shift.txt)
    * - 20e + 19
      - engine ring chain
      - ``ring_clk``
-     - 187 (runs/engine-route-4.rst, runs/reports/engine_scan_shift.txt)
+     - 187 (runs/clean-signoff-1.rst, runs/reports/engine_scan_shift.txt)
    * - 160 to 178
      - top core chains
      - ``core_clk``
-     - 256 (runs/reports/top_scan_shift.txt and the run's log)
+     - 256 (runs/clean-signoff-1.rst, runs/reports/top_scan_shift.txt)
    * - 179
      - top ring chain
      - ``ring_clk``
      - 207 (the same run)
 
-The routed top holds 44,311 scan flops on its 180 chains, with none broken and none off a chain
-(runs/top-route-6.rst, runs/reports/top_scan_shift.txt), and the longest chain has 256 flops against the 300
-allowed.
+The routed top of runs/clean-signoff-1.rst holds 44,311 scan flops on its 180 chains, with none broken and none
+off a chain (runs/reports/top_scan_shift.txt). The longest chain has 256 flops, and at most 300 are allowed
+(``scan_max_length`` in flow/warta_ufd/setup.tcl).
 
 In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. Every clock gate takes ``scan_en`` as its
 test enable and stays open. Each chain shifts on the rising edge of its own clock, and the two clocks may run in
@@ -467,7 +498,7 @@ any phase (the scan-shift simulation puts ``ring_clk`` a quarter period behind `
 drives the next SI from its inverting output, so a chain with an odd number of flops delivers its data inverted.
 The scan-shift simulation (``make scan-shift-ufd_engine`` and ``make scan-shift-warta_ufd``, tb/scan/) shifts a
 pattern through every chain of the final netlist and checks its length and inversion. All 20 chains of the engine
-pass (runs/engine-route-4.rst), and all 180 of the routed top (runs/top-route-6.rst).
+and all 180 of the routed top pass in runs/clean-signoff-1.rst.
 
 A shift leaves every register at an arbitrary value, so both domains are reset before functional use, in the
 order given above. Scan flops load their scan input while ``scan_en`` is high, so the reset acts from the first
@@ -488,23 +519,34 @@ Known limits
 
 signoff/pending lists every open miss with its figure. For the chip these matter:
 
-- Detailed routing of the top leaves 170 markers and 10 LVS shorts, 164 of the markers at the partitions' east
-  edges, where the global router's 0.57 um gcell column holding each edge is 80% inside the partition's
-  obstructions yet counted open, and 12 DRC spacing markers in the strip (runs/top-route-6.rst).
-- 58 pins of the top are over their slew limit at SS, worst ``u_engine6/syn_data[123]`` at 523 ps against the
-  partition input's 80 ps, on nets that cross the south row to the north row's inputs.
-- Flat timing misses setup by 77.2 ps at SS on 202 top-to-engine paths through those inputs
-  (runs/reports/flat_timing_*.txt). Flat hold is met in both modes at SS and FF, and shift-mode setup too.
-- After detailed routing and the ECO stage's balance the ``core_clk`` partition pins lie from 243.3 to 258.9 ps at
-  SS, 13.9 ps over the 245 ps pin budget. The top's registers skew by 114.5 ps at SS and 112.9 ps at FF against
-  80, and the crossing skew is 121.4 ps at SS and 101.6 ps at FF against 100 (runs/reports/top_clocks.txt,
-  runs/reports/top_clocks_flat.txt). 66 of the strip's clock pins are over the 60 ps clock slew limit at TT, worst
-  126.8 ps (runs/reports/top_signoff.txt).
+- In runs/clean-signoff-1.rst detailed routing of the top ended with 52 markers, of which the sign-off run still
+  counts 45 as router markers and 6 as LVS shorts. 33 of the 52 lie where the strip meets the south row, at
+  ``u_engine0``'s west edge (x = 13.7 um) and ``u_engine1``'s east edge (x = 303.7 um). The south row's edge at
+  y = 46.272 um lies 0.10 um past a 0.57 um gcell boundary, and that gcell row is counted open although 82% of it
+  is inside the partition. 16 more lie in the strip at x = 445.5 um, around the root net of ``g_link[3]``'s output
+  gate (signoff/pending). The DRC deck found no violation on the 372 of the die's 1,860 windows it ran on
+  (runs/reports/top_signoff.txt).
+- 86 pins of the top are over their slew limit at SS in runs/clean-signoff-1.rst (27 at TT and 17 at FF), worst
+  ``place13917/A`` at 445 ps against 320 ps. The two worst pins are the strip's BUFx3 on ring data from the outputs
+  of ``u_engine7`` and ``u_engine5``, which the partition's own output driver takes about 130 um across the south
+  row (signoff/pending).
+- Flat timing of runs/clean-signoff-1.rst meets setup at SS (+2.7 ps) and misses hold at FF in the functional mode
+  by 18.4 ps (TNS -454.3 ps, on 16 engine-to-top and 34 top endpoints), worst from ``u_engine1/edge_data_reg[89]``
+  to ``g_link[1].u_edge_link.skid_data[89]`` (runs/reports/flat_timing_*.txt). The shift mode meets both checks at
+  SS and FF. The top's sign-off run, which sees the partitions through their views, misses hold by 16.4 ps at FF on
+  47 endpoints and by 0.6 ps at TT on one, worst from ``u_syn_port.skid_data[123]`` to
+  ``g_link[0].u_syn_link.in_data[123]`` (runs/reports/top_signoff.txt). The run record traces both misses to the
+  link stages' registers, which are clocked 72 to 84 ps after the port stages' and the partitions' registers at FF.
+- In runs/clean-signoff-1.rst the top's registers skew by 96.8 ps at SS and 87.9 ps at FF against 80, and the
+  crossing skew is 131.7 ps at SS against 100 and 84.5 ps at FF (runs/reports/top_clocks.txt,
+  runs/reports/top_clocks_flat.txt). The ``core_clk`` partition pins meet their 245 ps budget there (227.7 to
+  237.7 ps at SS). Six of the strip's clock pins are over the 60 ps clock slew limit at TT, worst 91.8 ps at
+  ``g_link[5].u_edge_link.out_data[15]`` (runs/reports/top_signoff.txt).
 - The expansion rate on a long list is 0.677 against one expansion a cycle, after three attempts
   (runs/expansion-rate-1.rst, runs/expansion-rate-2.rst), and the bank read ports limit it now. On the workload the
   engine averages 0.387 expansions a cycle and 380 cycles a window against at most 800.
 - Each engine's flag-clear toggle is reset only when ``core_rst_n`` is released after ``ring_rst_n`` (see Resets).
 - The reset simulation (``make reset-sim``) covers power-on reset only, on the RTL as Yosys elaborates it.
-- Mutant survivors of the top's sign-off run on the current RTL (1, 4, 16, 92 and 100 in runs/top-route-6.rst) are
-  not yet argued.
+- Mutant survivors of the top's sign-off run on the current RTL (1, 4, 16, 92 and 100, in runs/top-route-6.rst and
+  again in runs/clean-signoff-1.rst) are not yet argued.
 - The SRAM views are typical only and their GDS cells are empty.
