@@ -321,6 +321,16 @@ south and north edges only, with the grid. Built in runs/top-route-7.rst.
 The north edge has no pins and keeps half the halo, because a full one leaves a sliver below the core's edge that
 no strap reaches.
 
+The same cause stood in y. The partitions' y origins lie on the 0.192 um grid of the M4 and M6 tracks, and the
+south row's edge at y = 46.272 um lies 0.102 um past a gcell boundary, so that gcell row is 82% inside the
+partitions yet counted open: 33 of the 52 markers of runs/clean-signoff-1.rst stood at the south row's corners
+with the strip (y = 46.0 to 46.4 um), and none at the row channel's edges. Both edges cannot sit on the grid at the
+rows' origins, since a multiple of 0.57 and 0.192 um is 18.24 um: the nearest row origins (36.48 or 54.72 um) give
+the strip 10 um less or a die over the area limit, and rows 127.68 um apart would put the north row's M6 VDD pins
+1.92 um off the south row's on the M8 pitch, more than one strap covers. The global router's grid therefore starts
+on the south row's edge in y (``-grid_origin``, computed from the partitions in flow/warta_ufd/route.tcl for every
+first global route of the top), and on the die's origin in x. Built in runs/top-route-11.rst.
+
 Top repeaters
 -------------
 
@@ -358,6 +368,14 @@ partition. Two changes follow, both in flow/warta_ufd/route.tcl and applied at e
 - Repair splits nets above 24 loads: a strip net of 75 loads behind one BUFx8 ran 60 um on M2 and M3 and slewed
   414 ps at SS.
 
+The outputs then set the slew misses. In runs/clean-signoff-1.rst 86 pins missed the limit at SS, the worst at
+445 ps, and nearly all were the first cell after a north-row partition's output: ring data leaving the east edges
+and running down the column channels to the strip, and grown-edge data leaving the south edges across the south
+row, each driven about 130 um by the partition's own output driver. Since runs/top-route-11.rst a partition output
+whose furthest load (or output port) lies more than 40 um away gets the same BUFx6f, 1.6 um outside its edge, which
+then drives the long wire; repair sizes it with the rest. On that build's tree database 894 outputs and 156 inputs
+got one.
+
 The 100 um spacing itself was the larger fault. The global routes of the first try of runs/top-route-7.rst (with
 the pin buffers, at 100 um) read setup at -503 ps before repair and -81.5 ps after it, against +15.7 ps after the
 tree. Repair had split the crossings of the south row at 100 um, so the repeater meant for the middle of the
@@ -374,6 +392,24 @@ at a partition input. In runs/top-route-4.rst an INVx2 in the strip drove ``u_en
 the south row at 462 ps, which the views read as met by 325 ps while flat timing missed by up to 49.9 ps on such
 paths. Every input of the views now carries a slew limit of 80 ps (``max_transition``, written by the abstract
 stage), which the top's repair keeps to with the same 20% margin and sign-off checks as any pin limit.
+
+Top hold
+--------
+
+The top's hold misses at FF lie where a register of the strip captures from a partition output or from a register
+of another gated group, with about 300 to 1,000 ps of setup slack at SS. Hold repair on the global routes
+stopped after four or five buffers (RSZ-0064), and the ECO stage's flavour swaps cannot add tens of ps, so
+runs/clean-signoff-1.rst reached sign-off at -16.4 ps (47 endpoints). A second round on the legalised and re-routed
+database finds the paths again. The resizer's buffers on paths behind a partition output did not stay there, so
+each endpoint still under the 10 ps margin, with at least 60 ps of setup slack, gets an HB2xp67 delay cell just in
+front of its pin, one round at a time (``repair_hold_again`` in flow/warta_ufd/route.tcl). In runs/top-route-11.rst
+six such cells took the global routes from -14.1 ps to +10.0 ps.
+
+Hold buffers on the routed database were tried first. The top's detailed routing then routes every net again from
+its guide, track assignment included: on the routed database of runs/clean-signoff-1.rst with 132 new cells, its
+first pass stood at 770 violations after 40% and 28 minutes on four threads, and then stopped on a scan enable pin
+without an access point (DRT-1231) next to a new cell. That costs about as much as the first routing, so hold is
+settled before it.
 
 Bump array
 ----------

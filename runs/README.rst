@@ -331,6 +331,16 @@ stood that hour; their records say which RTL they read.
      - 0
      - engine 0, top 45 routing markers, DRC clean
      - 5,277.4 engine, 4,077.4 top
+   * - top-route-11
+     - 636732e with the top's output pin buffers, gcell origin and second hold round
+     - warta_ufd
+     - global route; detailed routing under way
+     - +15.27 (global route)
+     - 0
+     - +10.00 (global route)
+     - 0
+     - -
+     - 4,223.5
    * - mutants-3
      - 3226d71 (RTL of 766b454)
      - warta_ufd

@@ -34,6 +34,9 @@ check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/reports/5_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
+if {[info commands repair_hold_again] ne ""} {
+  repair_hold_again
+}
 report_stage 5_groute_repaired
 report_worst_slack -min >> $build/reports/5_groute_repaired.rpt
 report_tns -min >> $build/reports/5_groute_repaired.rpt

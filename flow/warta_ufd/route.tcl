@@ -16,12 +16,56 @@ set repair_max_fanout 24
 # than pin_buffer_distance gets a buffer of its own just outside the pin's edge, in the channel, so that the pin sees
 # only a short wire.
 set pin_buffer_master BUFx6f_ASAP7_75t_L
-set pin_buffer_distance 40.0              ;# um, Manhattan from the driver's pin
+set pin_buffer_distance 40.0              ;# um, Manhattan from the pin to the far end (driver or furthest load)
 set pin_buffer_offset 1.6                 ;# um outside the partition's edge, past the rows' 1.08 um halo
 set partition_clock_pins {core_clk ring_clk}
 
 # GLOBAL ROUTE REPAIR
 set route_setup_margin 0
+
+# HOLD AFTER GLOBAL ROUTE REPAIR
+# The first hold repair on the global routes stopped after four or five buffers (RSZ-0064), and routing changed the
+# clock little: in runs/clean-signoff-1.rst -22.5 ps on the global routes became -16.4 ps at sign-off. On the
+# legalised and re-routed database a second round inserted 286 buffers and left two endpoints, both behind a
+# partition output, where the resizer's buffers did not stay. Such endpoints get delay cells just in front of their
+# pins, one round at a time, where setup leaves room.
+set hold_delay_cell HB2xp67_ASAP7_75t_R
+set hold_mend_rounds 4
+set hold_mend_setup_room 60.0             ;# ps of setup slack that an endpoint must keep
+proc repair_hold_again {} {
+  global_route -start_incremental
+  if {[catch {repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_limit} message]} {
+    puts "hold repair stopped: $message"
+  }
+  set count 0
+  for {set round 1} {$round <= $::hold_mend_rounds} {incr round} {
+    # Path ends go stale at the next timing query, so the endpoints are read out first.
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $::hold_margin]
+    set candidates [lmap end $ends {get_property $end endpoint}]
+    set pins {}
+    foreach pin $candidates {
+      set setup [get_property $pin slack_max]
+      if {![$pin is_top_level_port] && [string is double -strict $setup] && $setup > $::hold_mend_setup_room} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} break
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [$inst getLocation] x y
+      incr count
+      puts "hold mend: [get_full_name $pin] [get_property $pin slack_min] ps"
+      insert_buffer -buffer_cell $::hold_delay_cell -load_pins $pin -buffer_name hold_mend_$count \
+        -net_name net_hold_mend_$count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    estimate_parasitics -global_routing
+    puts "hold mend round $round: [llength $pins] endpoints under $::hold_margin ps, $count delay cells so far"
+  }
+  detailed_placement -max_displacement {30 50}
+  check_placement -verbose
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 
 # DETAILED ROUTE
 # About 100 markers on M5 and V4 stayed from the 8th pass on, and the stubborn-tiles passes that followed grew past
@@ -58,56 +102,111 @@ if {[info commands set_kit_parasitics_model] eq ""} {
   }
 }
 
+# GCELL GRID
+# The global router's gcells are 0.57 um square and count from the die's origin unless told otherwise. The partitions'
+# x origins lie on multiples of 0.57 um (partition_origin_grid in setup.tcl), but their y origins lie on the 0.192 um
+# grid of the M4 and M6 tracks, and the south row's edge (y = 46.272 um) stood 0.102 um past a gcell boundary: that
+# gcell row was 82% inside the partitions yet counted open, and 33 of the 52 router markers of
+# runs/clean-signoff-1.rst lay at the south row's corners with the strip. Every first global route therefore starts
+# its grid on the south row's edge in y, and on the die's origin in x, where the columns already sit on the grid.
+set gcell_size 0.57
+proc gcell_origin {} {
+  set block [ord::get_db_block]
+  set step [ord::microns_to_dbu $::gcell_size]
+  set south {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set y [[$inst getBBox] yMin]
+    if {$south eq {} || $y < $south} { set south $y }
+  }
+  if {$south eq {}} {
+    error "route: no partition to set the gcell grid's origin"
+  }
+  return [list 0 [expr {$south % $step}]]
+}
+if {[info commands global_route_kit] eq ""} {
+  rename global_route global_route_kit
+  proc global_route {args} {
+    if {[lsearch -regexp $args {^-(start_incremental|end_incremental|grid_origin)$}] < 0} {
+      lappend args -grid_origin [gcell_origin]
+    }
+    global_route_kit {*}$args
+  }
+}
+
 # PARTITION INPUT BUFFERS AND FANOUT
 # The repair after the tree first gives distant partition inputs their pin buffers, so that repair then sizes the
 # driver of the long wire to the buffer. Once global routes exist the buffers stay as they are, since new nets would
 # have no routes to estimate. Every repair of the top splits nets by fanout.
+# A partition's outputs get the same: in runs/clean-signoff-1.rst 86 pins missed the slew limit at SS, the worst at
+# 445 ps, nearly all the first cell after a north-row partition's output (ring data from the east edges down the
+# channels, grown-edge data from the south edges across the south row), each driven about 130 um by the
+# partition's own output driver. An output with a load further than pin_buffer_distance gets a buffer of the top just
+# outside its edge, which then drives the long wire, so that the partition's driver sees only a short one.
+proc pin_buffer_location {box master px py} {
+  set offset [expr {round($::pin_buffer_offset * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  # Just outside the edge that the pin lies on.
+  set edges [list [expr {abs($py - $y0)}] S [expr {abs($py - $y1)}] N [expr {abs($px - $x0)}] W [expr {abs($px - $x1)}] E]
+  switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
+    S { return [list $px [expr {$y0 - $offset - [$master getHeight]}]] }
+    N { return [list $px [expr {$y1 + $offset}]] }
+    W { return [list [expr {$x0 - $offset - [$master getWidth]}] $py] }
+    E { return [list [expr {$x1 + $offset}] $py] }
+  }
+}
+
 proc buffer_partition_inputs {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::pin_buffer_master]
   set limit [expr {round($::pin_buffer_distance * [$block getDbUnitsPerMicron])}]
-  set offset [expr {round($::pin_buffer_offset * [$block getDbUnitsPerMicron])}]
-  set count 0
+  set inputs 0
+  set outputs 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::partition_master} continue
     set box [$inst getBBox]
-    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [lsearch -exact $::partition_clock_pins [[$iterm getMTerm] getName]] >= 0} continue
+      if {[lsearch -exact $::partition_clock_pins [[$iterm getMTerm] getName]] >= 0} continue
+      set input [$iterm isInputSignal]
+      if {!$input && ![$iterm isOutputSignal]} continue
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { set driver $other }
-      }
-      if {$driver eq ""} continue
-      lassign [$driver getAvgXY] ok dx dy
       lassign [$iterm getAvgXY] ok px py
-      if {abs($dx - $px) + abs($dy - $py) <= $limit} continue
-      # Just outside the edge that the pin lies on.
-      set edges [list [expr {abs($py - $y0)}] S [expr {abs($py - $y1)}] N [expr {abs($px - $x0)}] W [expr {abs($px - $x1)}] E]
-      set edge [lindex [lsort -real -stride 2 -index 0 $edges] 1]
-      switch $edge {
-        S { set location [list $px [expr {$y0 - $offset - [$master getHeight]}]] }
-        N { set location [list $px [expr {$y1 + $offset}]] }
-        W { set location [list [expr {$x0 - $offset - [$master getWidth]}] $py] }
-        E { set location [list [expr {$x1 + $offset}] $py] }
+      # The far end: the driver of an input, the furthest load or output port of an output.
+      set far -1
+      foreach other [$net getITerms] {
+        if {$other eq $iterm || ($input ? ![$other isOutputSignal] : ![$other isInputSignal])} continue
+        lassign [$other getAvgXY] ok ox oy
+        set far [expr {max($far, abs($ox - $px) + abs($oy - $py))}]
       }
+      if {!$input} {
+        foreach bterm [$net getBTerms] {
+          lassign [$bterm getFirstPinLocation] ok ox oy
+          if {$ok} { set far [expr {max($far, abs($ox - $px) + abs($oy - $py))}] }
+        }
+      }
+      if {$far <= $limit} continue
       set name pinbuf_[$inst getName]_[regsub -all {[][]} [[$iterm getMTerm] getName] _]
       set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation {*}$location
+      $buffer setLocation {*}[pin_buffer_location $box $master $px $py]
       $buffer setPlacementStatus PLACED
       set pin_net [odb::dbNet_create $block net_$name]
       $iterm disconnect
       $iterm connect $pin_net
-      [$buffer findITerm Y] connect $pin_net
-      [$buffer findITerm A] connect $net
-      incr count
+      if {$input} {
+        [$buffer findITerm Y] connect $pin_net
+        [$buffer findITerm A] connect $net
+        incr inputs
+      } else {
+        [$buffer findITerm A] connect $pin_net
+        [$buffer findITerm Y] connect $net
+        incr outputs
+      }
     }
   }
   global_connect
-  puts "pin buffers: $count partition inputs further than $::pin_buffer_distance um from their drivers"
-  return $count
+  puts "pin buffers: $inputs partition inputs and $outputs outputs further than $::pin_buffer_distance um from the far end"
+  return [expr {$inputs + $outputs}]
 }
 if {[info commands estimate_parasitics_kit] eq ""} {
   set ::parasitics_source ""

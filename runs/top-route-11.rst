@@ -1,0 +1,84 @@
+The top with output pin buffers, the gcell grid on the south row and a second hold round, judged on the global routes
+===================================================================================================================
+
+runs/clean-signoff-1.rst left the top with three misses whose causes were read from its reports:
+
+- Hold at FF, -16.4 ps on 47 endpoints at sign-off (-18.4 ps in flat timing). Every failing path has 300 ps or more
+  of setup slack at SS. Hold repair on the global routes had stopped after four buffers (RSZ-0064).
+- Slew at SS, 86 pins over, worst 445 ps, nearly all the first cell after a north-row partition output that the
+  partition's own driver takes about 130 um down a channel or across the south row.
+- Routing, 52 markers after routing, 33 of them at the south row's corners with the strip, where the row's edge
+  (y = 46.272 um) lies 0.102 um past a 0.57 um gcell boundary.
+
+Fixes, all in the top's route settings (flow/warta_ufd/route.tcl) and one hook in flow/stages/groute.tcl:
+
+- Partition outputs whose furthest load lies more than 40 um away get a BUFx6f of the top 1.6 um outside their
+  edge, as inputs already had (doc/floorplan_notes.rst, Top repeaters).
+- Every first global route of the top starts its grid at (0, 102) dbu, on the south row's edge
+  (``GRT-0023 Grid origin: (0, 102)``). The rows cannot move onto the grid themselves, because rows 127.68 um apart
+  would put the north row's VDD pins 1.92 um off the south row's on the M8 pitch.
+- The global-route stage runs hold repair a second time on the legalised and re-routed database and puts HB2xp67
+  delay cells in front of the endpoints that stay under the 10 ps margin (doc/floorplan_notes.rst, Top hold).
+
+Build: the scripts of 636732e with these changes, from the placement of runs/clean-signoff-1.rst (the placement
+stages read none of the changed files), on that run's engine views, at 8 threads for the tree and 10 for the
+global route. The engine is not rebuilt.
+
+Hold buffers on the routed database
+-----------------------------------
+
+Tried first, on a copy of runs/clean-signoff-1.rst's routed database (4 threads): repair_timing -hold on the
+extracted parasitics took the hold endpoints under 10 ps from 133 to one at -3.9 ps with 132 new cells, which were
+legalised with every other cell locked. The incremental detailed route then assigned tracks for the whole design
+again and its first pass stood at 770 violations after 40% and 28 minutes, when it stopped with
+``[ERROR DRT-1231] Pin g_link\[2\].u_syn_link.skid_data\[124\]/SE does not have access point``, a pin of a cell
+that the repair had not touched. A second try would have repeated the whole pass. Routing a hold ECO on the top costs
+about as much as its first routing, so hold is now settled on the global routes.
+
+Tree and global routes
+----------------------
+
+.. list-table:: Top after the tree stage and the global-route stage
+   :header-rows: 1
+
+   * - quantity
+     - runs/clean-signoff-1.rst
+     - this build
+   * - pin buffers, inputs / outputs
+     - 156 / 0
+     - 156 / 894
+   * - setup / hold after the tree's repair, placement estimate (ps)
+     - +9.95 / +9.13
+     - +6.43 / +9.56
+   * - global routes, wire length (um), overflow
+     - 932,297, 0
+     - 950,399, 0
+   * - repair on the global routes, slew violations fixed, buffers
+     - 392, 599
+     - 489, 696
+   * - setup after repair (ps)
+     - +4.34
+     - +15.27
+   * - hold after the first round (ps)
+     - -22.51 (TNS -254.6)
+     - -14.13 (TNS -79.8)
+   * - hold after the second round and six delay cells (ps)
+     - not run
+     - +10.00 (TNS 0)
+   * - instances, cell area (um2)
+     - 37,443, 4,077.4
+     - 38,357, 4,223.5
+
+The second round found nine endpoints under the margin, inserted no buffer that stayed, and left -14.13 ps on
+``g_link[2].u_edge_link.skid_data[125]/D``. The six endpoints that took a delay cell all capture from a
+partition output (``u_engine1`` and ``u_engine2`` into their link stages' skid registers). With the output buffers
+setup after the tree's repair read 3.5 ps worse on the placement estimate and 10.9 ps better after repair on the
+global routes. A scratch run of the second round on the first try's database with a full global route in place of
+the incremental one left one endpoint, mended by one delay cell to +10.01 ps.
+
+Detailed routing
+----------------
+
+A first try of this build without the second hold round reached 28,299 violations after detailed routing's first
+pass at 10 threads (25,303 in runs/clean-signoff-1.rst) and was stopped to add it. The build with it is routing at
+14 threads; its markers, the slew at sign-off and the routed hold are not measured yet.

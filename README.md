@@ -103,19 +103,25 @@ Open (signoff/pending lists every miss with its figure):
   registers to `g_link[0]`'s input registers, and -18.4 ps in flat timing at FF from `u_engine1`'s edge registers to
   `g_link[1]`'s skid registers: the link stages' registers are clocked 72 to 84 ps after the port stages' and the
   partitions' at FF. Hold repair on the global routes stopped at -22.5 ps with four buffers (RSZ-0064), and the
-  ECO stage's flavour swaps cannot add tens of ps. The top's registers skew by 96.8 ps at SS and 87.9 ps at FF
+  ECO stage's flavour swaps cannot add tens of ps. The flow now runs a second hold round on the global routes and
+  puts delay cells before the endpoints left under 10 ps, which read +10.0 ps there in runs/top-route-11.rst; that
+  build is not yet routed and signed off. Hold buffers on the routed top were tried first and rejected, because
+  detailed routing then routes every net again. The top's registers skew by 96.8 ps at SS and 87.9 ps at FF
   against 80 (73.2 ps on the global routes), and crossing skew is 131.7 ps at SS against 100 (84.5 ps at FF).
 - Top routing and LVS: 45 markers at sign-off (52 from the router; 170 in runs/top-route-6.rst) and 6 shorts among
   them. 33 stand at the partitions' corners where the strip meets the south row: the south row's edge at
   y = 46.272 um lies 0.10 um past a 0.57 um gcell boundary, the cause that runs/top-route-6.rst found in x and that
-  the 13.68 um origin grid cleared there; the rows' y origins go on an 18.24 um grid next. 16 stand in the strip at
-  x = 445.5 um around the root net of a link stage's gate.
+  the 13.68 um origin grid cleared there. The global router's grid now starts on the south row's edge in y
+  (runs/top-route-11.rst, not yet routed). 16 stand in the strip at x = 445.5 um around the root net of a link
+  stage's gate.
 - Top slew: 86 pins over at SS, worst 445 ps against 320 on the strip's buffers of ring data from the north-row
   partitions (`u_engine7`, `u_engine5`), which the partitions' own output drivers take about 130 um across the south
-  row; those outputs need a repeater at the partition's edge, as the inputs have. Clock slew: 91.8 ps at TT on 6 of
+  row. Such outputs now get a buffer at the partition's edge, as the inputs have (894 in runs/top-route-11.rst, not
+  yet routed). Clock slew: 91.8 ps at TT on 6 of
   the strip's clock pins against 60 (126.8 ps on 66 pins before).
-- doc/clock_plan.rst and the latency and budget tables of doc/integration.rst still give the top of
-  runs/top-route-6.rst; the figures of runs/clean-signoff-1.rst are in the table above and in runs/reports/.
+- The correlation of the partition's views against flat timing and the top's LEF and Liberty in
+  doc/integration.rst still come from runs/top-route-6.rst; `make views` and `make correlation` were not run on the
+  build of runs/clean-signoff-1.rst.
 - The expansion rate is 0.677 on the long list against one, after three attempts (runs/expansion-rate-1.rst,
   runs/expansion-rate-2.rst); the bank read ports limit it now.
 - Each engine's flag-clear toggle is reset only when `core_rst_n` is released after `ring_rst_n` (doc/interface.rst,
