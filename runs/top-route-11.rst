@@ -80,5 +80,36 @@ Detailed routing
 ----------------
 
 A first try of this build without the second hold round reached 28,299 violations after detailed routing's first
-pass at 10 threads (25,303 in runs/clean-signoff-1.rst) and was stopped to add it. The build with it is routing at
-14 threads; its markers, the slew at sign-off and the routed hold are not measured yet.
+pass at 10 threads (25,303 in runs/clean-signoff-1.rst) and was stopped to add it. The build with it routed at 14
+threads. When this record was written it stood in its sixth pass, and the ECO stage, the final stage, the
+sign-off run and the own checks of this build had not run, so its markers, slew, routed hold and clock figures are
+not measured yet.
+
+.. list-table:: Detailed routing, violations after each pass
+   :header-rows: 1
+
+   * - pass
+     - runs/clean-signoff-1.rst (10 threads)
+     - this build (14 threads)
+   * - 1
+     - 25,303
+     - 28,165
+   * - 2
+     - 7,138
+     - 8,578
+   * - 3
+     - 5,975
+     - 7,344
+   * - 4
+     - 1,050
+     - 1,684
+   * - 5
+     - 395
+     - 805
+   * - 6
+     - 194
+     - 466
+
+The first passes took about as long as before (1 h 15 min for two passes at 14 threads against 1 h 20 min at 10).
+The 914 more cells and the longer wires leave more violations in each pass than before, so the markers at the
+end need their own count before the gcell origin can be judged.
