@@ -334,12 +334,12 @@ stood that hour; their records say which RTL they read.
    * - top-route-11
      - 636732e with the top's output pin buffers, gcell origin and second hold round
      - warta_ufd
-     - global route; detailed routing to its sixth pass at the time of the record
-     - +15.27 (global route)
+     - routed, ECO and final stages
+     - +12.03
      - 0
-     - +10.00 (global route)
+     - -6.78 (FF)
      - 0
-     - 466 after pass 6
+     - 94 routing markers
      - 4,223.5
    * - mutants-3
      - 3226d71 (RTL of 766b454)

@@ -81,9 +81,8 @@ Detailed routing
 
 A first try of this build without the second hold round reached 28,299 violations after detailed routing's first
 pass at 10 threads (25,303 in runs/clean-signoff-1.rst) and was stopped to add it. The build with it routed at 14
-threads. When this record was written it stood in its sixth pass, and the ECO stage, the final stage, the
-sign-off run and the own checks of this build had not run, so its markers, slew, routed hold and clock figures are
-not measured yet.
+threads. It ended its tenth pass with 94 markers, and the ECO and final stages then ran. The sign-off run and
+the own checks of this build had not finished when this record was written.
 
 .. list-table:: Detailed routing, violations after each pass
    :header-rows: 1
@@ -111,5 +110,35 @@ not measured yet.
      - 466
 
 The first passes took about as long as before (1 h 15 min for two passes at 14 threads against 1 h 20 min at 10).
-The 914 more cells and the longer wires leave more violations in each pass than before, so the markers at the
-end need their own count before the gcell origin can be judged.
+Passes 7 to 10 left 180, 145, 94 and 94. The 914 more cells and the longer wires leave more violations in each
+pass than before.
+
+After routing
+-------------
+
+.. list-table:: Routed top, extracted, func mode with the scan enable free (reports/5_eco.rpt)
+   :header-rows: 1
+
+   * - quantity
+     - runs/clean-signoff-1.rst
+     - this build
+   * - router markers
+     - 52 (33 at the south row's edge)
+     - 94 (56 at y = 45.9 to 46.4 um, most at x = 303 to 304 um)
+   * - setup at SS after the ECO stage (ps)
+     - +2.7
+     - +12.03
+   * - hold at FF after the ECO stage (ps)
+     - -16.4 (47 endpoints)
+     - -6.78 (52 endpoints, TNS -161.0)
+   * - shift mode, hold at FF (ps)
+     - met
+     - +5.67
+   * - top registers at SS before the balance (ps)
+     - 434.2 to 531.0 (96.8)
+     - 440.0 to 520.8 (80.8)
+
+The gcell origin did not clear the south row's edge: more markers stand there than before (56 against 33), so it
+should be taken out of the flow and the cause at that edge is open again. The second hold round took the routed hold
+from -16.4 to -6.8 ps but not to zero, so 10 ps of margin on the global routes is not enough on these paths. The
+top's registers spread 16 ps less.

@@ -104,15 +104,15 @@ Open (signoff/pending lists every miss with its figure):
   `g_link[1]`'s skid registers: the link stages' registers are clocked 72 to 84 ps after the port stages' and the
   partitions' at FF. Hold repair on the global routes stopped at -22.5 ps with four buffers (RSZ-0064), and the
   ECO stage's flavour swaps cannot add tens of ps. The flow now runs a second hold round on the global routes and
-  puts delay cells before the endpoints left under 10 ps, which read +10.0 ps there in runs/top-route-11.rst; that
-  build is not yet routed and signed off. Hold buffers on the routed top were tried first and rejected, because
+  puts delay cells before the endpoints left under 10 ps, which read +10.0 ps there in runs/top-route-11.rst and
+  -6.8 ps at FF after routing (not yet signed off). Hold buffers on the routed top were tried first and rejected, because
   detailed routing then routes every net again. The top's registers skew by 96.8 ps at SS and 87.9 ps at FF
   against 80 (73.2 ps on the global routes), and crossing skew is 131.7 ps at SS against 100 (84.5 ps at FF).
 - Top routing and LVS: 45 markers at sign-off (52 from the router; 170 in runs/top-route-6.rst) and 6 shorts among
   them. 33 stand at the partitions' corners where the strip meets the south row: the south row's edge at
   y = 46.272 um lies 0.10 um past a 0.57 um gcell boundary, the cause that runs/top-route-6.rst found in x and that
-  the 13.68 um origin grid cleared there. The global router's grid now starts on the south row's edge in y
-  (runs/top-route-11.rst, not yet routed). 16 stand in the strip at x = 445.5 um around the root net of a link
+  the 13.68 um origin grid cleared there. Starting the global router's grid on the south row's edge in y
+  (runs/top-route-11.rst) left 94 markers, 56 at that edge, so it did not help. 16 stand in the strip at x = 445.5 um around the root net of a link
   stage's gate.
 - Top slew: 86 pins over at SS, worst 445 ps against 320 on the strip's buffers of ring data from the north-row
   partitions (`u_engine7`, `u_engine5`), which the partitions' own output drivers take about 130 um across the south
