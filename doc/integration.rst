@@ -17,8 +17,9 @@ The macro is not signed off yet. Its figures below come from three builds, and e
 - the top built on that engine (runs/top-route-6.rst), routed to GDS and extracted, whose sign-off run left the
   items then listed in signoff/pending open,
 - the clean-checkout ``make signoff`` of 9d391db (runs/clean-signoff-1.rst), whose engine passes its sign-off run
-  and whose top does not (runs/reports/top_signoff.txt). The top's figures below come from this build, except
-  the correlation of the views and the top's LEF and Liberty, which come from runs/top-route-6.rst.
+  and whose top does not (runs/reports/top_signoff.txt). The top's figures below come from this build, and so do
+  the correlation of the views and the top's LEF and Liberty, since ``make views`` and ``make correlation`` were
+  run on it (runs/reports/views_check.txt, runs/reports/correlation.txt).
 
 Where the routed top has no figure for something, we say so.
 
@@ -30,8 +31,13 @@ build/views/ufd_engine/ and build/views/warta_ufd/, and ends with ``make views-c
 That check compares the top's GDS with its final DEF and the partition's own GDS. The die box, every partition's
 place and orientation and the partition's layout must match, and every master must have a layout except the
 kit's SRAM models. Every stage is redone only when its inputs change. The target runs no sign-off, and the chip
-should take views only from a build whose ``make signoff`` has passed, which so far is the engine of
-runs/engine-route-4.rst alone.
+should take views only from a build whose sign-off has passed. So far only the engine has passed
+(runs/engine-route-4.rst, and again in runs/clean-signoff-1.rst), and the top has not.
+
+We ran ``make views`` on the build of runs/clean-signoff-1.rst. It wrote the GDS, netlist, SPEF, functional and
+shift SDC, LEF and SS, FF and TT Liberty of both levels into build/views/, and its check of the assembled GDS passed
+165 items with none failed (runs/reports/views_check.txt). The eight partitions stand where the top's DEF places
+them, and the partition's layout in the top's GDS has the same shapes and instances as its own GDS.
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +85,11 @@ SPEF follows the netlist's names.
 
 Some views need care:
 
-- The build of runs/top-route-6.rst made the top's LEF and Liberty (``make abstract-warta_ufd``), but that top is
-  not signed off, so the chip should not take them yet. Until it is, the chip times the macro from its netlist and
-  SPEF with the partition's Liberty, as the top's own sign-off does, and takes its outline and pins from the GDS or
-  the top's final DEF. Note that the partition's Liberty reads the top-to-engine paths optimistically (see Timing
-  with the views).
+- The build of runs/clean-signoff-1.rst made the top's LEF and Liberty (``make abstract-warta_ufd``, run by
+  ``make views``, runs/reports/views_check.txt), but that top is not signed off, so the chip should not take them
+  yet. Until it is, the chip times the macro from its netlist and SPEF with the partition's Liberty, as the top's
+  own sign-off does, and takes its outline and pins from the GDS or the top's final DEF. Note that the partition's
+  Liberty reads setup on the paths that end or start in an engine optimistically (see Timing with the views).
 - The SRAM macros (``fakeregfile_128x64`` and ``fakeram7_256x32``, 80 in all) have no layout in the ASAP7 kit. The
   GDS keeps them as empty cells of those names, which must be replaced by real macro layouts before tape-out. Their
   timing views exist at the typical corner only, so every timing, power and IR figure that touches them is an
@@ -264,12 +270,12 @@ Timing with the views
 ---------------------
 
 The top's own timing and its sign-off run see each partition through its Liberty view. ``make correlation``
-(runs/reports/correlation.txt) compares the worst slack of each path class in that session with flat timing of
-both levels' netlists and SPEF on the routed top of runs/top-route-6.rst. The difference is the views' slack minus
-the flat slack, so a positive difference is optimism of the views. The correlation was not rerun on the build of
-runs/clean-signoff-1.rst, and that build's flat figures are given under Known limits.
+compares the worst slack of each path class in that session with flat timing of both levels' netlists and SPEF.
+We ran it on the routed top of the build of runs/clean-signoff-1.rst, and the tables below give its figures
+(runs/reports/correlation.txt). The difference is the views' slack minus the flat slack, so a positive difference
+is optimism of the views.
 
-.. list-table:: Functional mode
+.. list-table:: Functional mode, runs/clean-signoff-1.rst
    :header-rows: 1
 
    * - class
@@ -278,60 +284,324 @@ runs/clean-signoff-1.rst, and that build's flat figures are given under Known li
      - views (ps)
      - flat (ps)
      - difference (ps)
+   * - inside an engine
+     - SS
+     - setup
+     - none
+     - 3.0
+     -
+   * - inside an engine
+     - SS
+     - hold
+     - none
+     - 11.2
+     -
+   * - inside an engine
+     - FF
+     - setup
+     - none
+     - 478.1
+     -
+   * - inside an engine
+     - FF
+     - hold
+     - none
+     - 4.1
+     -
    * - top to engine
      - SS
      - setup
-     - 8.8
-     - -77.2
-     - +86.0
+     - 97.9
+     - 60.3
+     - +37.6
    * - top to engine
      - SS
      - hold
-     - 134.7
-     - 127.3
-     - +7.4
+     - 122.0
+     - 110.7
+     - +11.3
+   * - top to engine
+     - FF
+     - setup
+     - 498.1
+     - 474.8
+     - +23.3
    * - top to engine
      - FF
      - hold
-     - 67.1
-     - 68.6
-     - -1.5
+     - 58.1
+     - 55.1
+     - +3.0
+   * - engine to top
+     - SS
+     - setup
+     - 119.0
+     - 114.7
+     - +4.3
    * - engine to top
      - SS
      - hold
-     - 77.9
-     - 64.4
-     - +13.5
+     - 20.5
+     - 8.1
+     - +12.4
+   * - engine to top
+     - FF
+     - setup
+     - 492.9
+     - 490.8
+     - +2.1
    * - engine to top
      - FF
      - hold
-     - 13.8
-     - 7.8
-     - +6.0
+     - -12.0
+     - -18.4
+     - +6.4
+   * - between engines
+     - SS
+     - setup
+     - 8180.1
+     - 8118.5
+     - +61.6
+   * - between engines
+     - SS
+     - hold
+     - 254.0
+     - 255.0
+     - -1.0
+   * - between engines
+     - FF
+     - setup
+     - 8892.6
+     - 8857.9
+     - +34.7
+   * - between engines
+     - FF
+     - hold
+     - 126.3
+     - 126.2
+     - +0.1
+   * - inside the top
+     - SS
+     - setup
+     - 2.7
+     - 2.7
+     - +0.0
+   * - inside the top
+     - SS
+     - hold
+     - 23.8
+     - 23.8
+     - +0.0
+   * - inside the top
+     - FF
+     - setup
+     - 467.8
+     - 467.8
+     - +0.0
+   * - inside the top
+     - FF
+     - hold
+     - -16.4
+     - -16.4
+     - +0.0
+   * - port paths
+     - SS
+     - setup
+     - 3.2
+     - 4.0
+     - -0.8
    * - port paths
      - SS
      - hold
-     - 35.6
-     - 36.9
-     - -1.3
+     - 35.0
+     - 38.4
+     - -3.4
+   * - port paths
+     - FF
+     - setup
+     - 171.5
+     - 170.2
+     - +1.3
    * - port paths
      - FF
      - hold
-     - 6.0
-     - 7.7
-     - -1.7
+     - 5.5
+     - 5.8
+     - -0.3
 
-Paths inside the top agree exactly in every row (setup +35.8 ps at SS, hold +7.5 ps at FF).
+.. list-table:: Shift mode, runs/clean-signoff-1.rst
+   :header-rows: 1
 
-The partition's Liberty arcs are scalar and timed with ideal input edges, so the views cannot see a slow edge at a
-partition input. Every input of the views therefore carries an 80 ps slew limit, and the top's repair and sign-off
-keep to it, which took the top-to-engine difference from 97 ps (runs/top-route-4.rst) to 53 ps
-(runs/top-route-5.rst). In runs/top-route-6.rst it is 86 ps again: the north row's inputs are driven across the south
-row, where no repeater stands, and the worst flat path enters ``u_engine6`` through ``syn_data[123]`` with a 523 ps
-edge that costs 273 ps in the partition's first buffer, which the views do not see. The port paths now agree within
-2 ps, since the flat session counts the port budgets from the mean of the top's own registers, as the top's
-session does. The between-engines paths run on ``ring_clk`` with more than 8 ns of slack, so their larger
-difference costs nothing.
+   * - class
+     - corner
+     - check
+     - views (ps)
+     - flat (ps)
+     - difference (ps)
+   * - inside an engine
+     - SS
+     - setup
+     - none
+     - 683.9
+     -
+   * - inside an engine
+     - SS
+     - hold
+     - none
+     - 30.6
+     -
+   * - inside an engine
+     - FF
+     - setup
+     - none
+     - 822.7
+     -
+   * - inside an engine
+     - FF
+     - hold
+     - none
+     - 4.1
+     -
+   * - top to engine
+     - SS
+     - setup
+     - 8805.1
+     - 8754.7
+     - +50.4
+   * - top to engine
+     - SS
+     - hold
+     - 152.7
+     - 155.6
+     - -2.9
+   * - top to engine
+     - FF
+     - setup
+     - 9270.1
+     - 9259.7
+     - +10.4
+   * - top to engine
+     - FF
+     - hold
+     - 72.8
+     - 82.4
+     - -9.6
+   * - engine to top
+     - SS
+     - setup
+     - 9008.0
+     - 9003.7
+     - +4.3
+   * - engine to top
+     - SS
+     - hold
+     - 176.9
+     - 161.4
+     - +15.5
+   * - engine to top
+     - FF
+     - setup
+     - 9381.9
+     - 9379.8
+     - +2.1
+   * - engine to top
+     - FF
+     - hold
+     - 89.6
+     - 64.6
+     - +25.0
+   * - between engines
+     - SS
+     - setup
+     - 8180.1
+     - 8118.5
+     - +61.6
+   * - between engines
+     - SS
+     - hold
+     - 254.0
+     - 255.0
+     - -1.0
+   * - between engines
+     - FF
+     - setup
+     - 8892.6
+     - 8857.9
+     - +34.7
+   * - between engines
+     - FF
+     - hold
+     - 126.3
+     - 126.2
+     - +0.1
+   * - inside the top
+     - SS
+     - setup
+     - 497.2
+     - 497.2
+     - +0.0
+   * - inside the top
+     - SS
+     - hold
+     - 26.9
+     - 26.9
+     - +0.0
+   * - inside the top
+     - FF
+     - setup
+     - 688.3
+     - 688.3
+     - +0.0
+   * - inside the top
+     - FF
+     - hold
+     - 10.9
+     - 10.9
+     - +0.0
+   * - port paths
+     - SS
+     - setup
+     - 408.9
+     - 394.8
+     - +14.1
+   * - port paths
+     - SS
+     - hold
+     - 34.9
+     - 37.9
+     - -3.0
+   * - port paths
+     - FF
+     - setup
+     - 626.5
+     - 620.4
+     - +6.1
+   * - port paths
+     - FF
+     - hold
+     - 5.5
+     - 5.6
+     - -0.1
+
+The views see no path inside a partition, so the rows of paths inside an engine have no views figure ("none" in the
+report). The partition's Liberty arcs are scalar and timed with ideal input edges, so the views cannot see a slow
+edge at a partition input either, and every input of the views carries an 80 ps slew limit.
+
+Reading the tables:
+
+- Inside the top the two sessions agree exactly in every row, since both time the same top netlist and SPEF. The
+  hold miss there (-16.4 ps at FF in the functional mode) is the figure of the top's sign-off run.
+- The largest differences are setup on paths that end or start in an engine, where the views are optimistic. Top
+  to engine differs by +37.6 ps at SS in the functional mode and by +50.4 ps at SS in shift mode. Between engines
+  differs by +61.6 ps at SS in both modes, but those paths keep more than 8 ns of slack in both sessions.
+- Top-to-engine hold differs by +11.3 ps at SS in the functional mode and by -9.6 ps at FF in shift mode, where the
+  views are pessimistic.
+- Hold of engine to top at FF in the functional mode reads -12.0 ps with the views against -18.4 ps flat
+  (+6.4 ps), so the views read this miss 6.4 ps smaller than flat timing does. The flat figure is the one given
+  under Known limits. Engine-to-top hold is optimistic in the other rows too, by up to +25.0 ps at FF in shift mode.
+- Port paths agree within 3.4 ps in the functional mode. In shift mode their setup at SS differs by +14.1 ps.
+
+We have not traced the paths behind these differences in this build, so they are not yet explained.
 
 Supply
 ------

@@ -142,3 +142,63 @@ The gcell origin did not clear the south row's edge: more markers stand there th
 should be taken out of the flow and the cause at that edge is open again. The second hold round took the routed hold
 from -16.4 to -6.8 ps but not to zero, so 10 ps of margin on the global routes is not enough on these paths. The
 top's registers spread 16 ps less.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/warta_ufd.toml`` on this build (the engine's views and sign-off of runs/clean-signoff-1.rst),
+1,400 s: SIGNOFF FAIL, 23 checks passed; open routing, lvs, slack, clocks and electrical; record failed only on
+``cell_area_um2`` (4,223.5 against the recorded 4,077.4, since design.json keeps runs/clean-signoff-1.rst's figure).
+Setup +12.03 ps at SS, DRC, IR, power, mutants, equiv, gatesim and crossings passed.
+
+.. list-table:: Sign-off of this build against runs/clean-signoff-1.rst
+   :header-rows: 1
+
+   * - item
+     - runs/clean-signoff-1.rst
+     - this build
+   * - hold at FF, both modes
+     - -16.4 ps, 47 endpoints
+     - -6.78 ps, 52 endpoints (TNS -161 ps), ``u_syn_port.skid_data[97]`` to ``g_link[0].u_syn_link.in_data[97]``
+   * - slew at SS / TT / FF (pins over 320 ps)
+     - 86 / 27 / 17, worst 445 ps
+     - 60 / 30 / 25, worst 388.5 ps on ``place14739/A``
+   * - clock slew at TT (pins over 60 ps)
+     - 6, worst 91.8 ps
+     - 14, worst 98.7 ps on ``g_link[5].u_edge_link.out_data[15]/CLK``
+   * - routing markers, LVS shorts
+     - 45 in the sign-off routing check, 6 shorts
+     - 84 in the sign-off routing check, 14 shorts
+   * - setup at SS
+     - +2.7 ps
+     - +12.03 ps
+
+Own checks on this build (the chain stopped with the session after three of them):
+
+- clocks-warta_ufd: FAIL, the top's core_clk registers skew by 80.9 ps at SS and 92.0 ps at FF against 80 (96.8 and
+  87.9 before); partition pins 219.8 to 229.9 ps at SS and 158.4 to 170.1 ps at FF, within 245.
+- clocks-flat: FAIL at SS, crossing skew 128.6 ps against 100 (131.7 before), ``g_link[4].u_edge_link.in_ready`` to
+  ``u_engine4``'s streamer output gate; FF passes (95.1 ps). Flat insertion 528.6 ps at SS, within 595.
+- flat-timing: func SS met (setup +3.0, hold +11.2 ps), func FF hold -6.8 ps (TNS -161.0), shift SS met; shift FF
+  did not run. targets-warta_ufd, scan-shift-warta_ufd and ir-sum did not run.
+
+Reading of the misses
+---------------------
+
+- Routing. The sign-off markers sit at the partitions' corners and edges where channel wires turn into the strip:
+  34 at ``u_engine1``'s south-east corner (x = 303 to 304 um, y = 45.9 to 46.3 um; 8 there before), 17 at
+  ``u_engine2``'s (x = 454 um; none before), 12 on the west and east edges of ``u_engine0`` and ``u_engine1`` at
+  y = 50 to 65 um, and 5 at x = 445.5 um in the strip; the 12 at ``u_engine0``'s south-west corner of the build
+  before are gone. The gcell origin moved the markers from one corner to others and did not lower them.
+- Slew. All 58 pins over at SS in the flow's own read of the final database are at the end of long wires: 49 behind
+  partition-output buffers or repeaters that run 120 to 160 um down a channel (on M3 or M5) to the strip or to the
+  row channel, 3 behind scan inputs on the west edge, and 6 behind strip cells 70 to 146 um along the strip. The global routes had these nets on the same layers (net19944:
+  151 um of M3 in its guides), and repair on them had left no slew miss: the estimate's capacitance is short.
+  Against the extracted figures, nets with at least 85% of their length on one layer read a median of 1.02 times
+  the platform's capacitance on M2, 1.07 on M3, 1.19 on M4, 1.31 on M5, 1.40 on M6 and 0.82 on M7, and the upper
+  tenth of M3 1.35 times (net19944: 38.3 fF extracted for 146 um of M3).
+- Clock slew. The worst leaf nets below the link stages' output gates span 41 um (``g_link[5]``'s out gate, 8 sinks
+  from x = 319.8 to 361.2 um with the leaf buffer at one end, M2 and M3 without a non-default rule), twice the 20 um
+  cluster diameter given to the tree builder.
+- Hold: the global routes' +10.00 ps became -6.78 ps, 16.8 ps lost to routing and extraction on the port-to-link
+  paths.

@@ -119,9 +119,11 @@ Open (signoff/pending lists every miss with its figure):
   row. Such outputs now get a buffer at the partition's edge, as the inputs have (894 in runs/top-route-11.rst, not
   yet routed). Clock slew: 91.8 ps at TT on 6 of
   the strip's clock pins against 60 (126.8 ps on 66 pins before).
-- The correlation of the partition's views against flat timing and the top's LEF and Liberty in
-  doc/integration.rst still come from runs/top-route-6.rst; `make views` and `make correlation` were not run on the
-  build of runs/clean-signoff-1.rst.
+- `make views` and `make correlation` ran on the build of runs/clean-signoff-1.rst, and the
+  top's LEF and Liberty and the correlation of the partition's views against flat timing in doc/integration.rst
+  come from that build. The assembled-GDS check passed 165 items with none failed (runs/reports/views_check.txt).
+  The views read setup up to 61.6 ps optimistic on paths that end or start in an engine, and the cause is not yet
+  explained (runs/reports/correlation.txt). Both targets are to be run again on the release build.
 - The expansion rate is 0.677 on the long list against one, after three attempts (runs/expansion-rate-1.rst,
   runs/expansion-rate-2.rst); the bank read ports limit it now.
 - Each engine's flag-clear toggle is reset only when `core_rst_n` is released after `ring_rst_n` (doc/interface.rst,
