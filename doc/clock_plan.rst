@@ -102,7 +102,12 @@ Top tree
 behind a BUFx12f tap at the group's centre, and starts a new group wherever neighbours along the strip stand more
 than 30 um apart. A link stage's registers stand at its syndrome end and at its edge end about 100 um apart, and one
 tap between them left a 100 um leaf wire with 102 ps of clock slew at TT (runs/top-route-4.rst). The tree builder
-builds only the subtrees below the taps and the clock gates. Above them ``flow/warta_ufd/clock_partitions.tcl``
+builds only the subtrees below the taps and the clock gates. It left some leaf buffers at one end of their
+clusters despite the 20 um cluster diameter: below ``g_link[5]``'s output gate eight flops spread over 41 um of M2
+and M3 behind a buffer at the east end, at 98.7 ps of clock slew at TT (runs/top-route-11.rst, limit 60). Since
+runs/top-route-12.rst a leaf buffer whose furthest sink lies more than 15 um away moves to the centre of its sinks,
+like the engine's, so that the long wire becomes its input, a clock net that the global router keeps on M4 to M7
+(70 buffers in that build). Above them ``flow/warta_ufd/clock_partitions.tcl``
 builds two trees per clock. The clock pin drives one buffer beside it, whose net feeds the partitions' tree
 directly and the top's tree through a root buffer. The partitions' side is delayed, when a group of the top's tree
 is late, by a buffer inserted there then; a standing root buffer of its own cost every partition pin 19.7 ps

@@ -327,9 +327,12 @@ partitions yet counted open: 33 of the 52 markers of runs/clean-signoff-1.rst st
 with the strip (y = 46.0 to 46.4 um), and none at the row channel's edges. Both edges cannot sit on the grid at the
 rows' origins, since a multiple of 0.57 and 0.192 um is 18.24 um: the nearest row origins (36.48 or 54.72 um) give
 the strip 10 um less or a die over the area limit, and rows 127.68 um apart would put the north row's M6 VDD pins
-1.92 um off the south row's on the M8 pitch, more than one strap covers. The global router's grid therefore starts
-on the south row's edge in y (``-grid_origin``, computed from the partitions in flow/warta_ufd/route.tcl for every
-first global route of the top), and on the die's origin in x. Built in runs/top-route-11.rst.
+1.92 um off the south row's on the M8 pitch, more than one strap covers. In runs/top-route-11.rst the global
+router's grid started on the south row's edge in y (``-grid_origin``). The 12 markers at ``u_engine0``'s south-west
+corner went, but 34 stood at ``u_engine1``'s south-east corner (8 before) and 17 at ``u_engine2``'s (none before),
+84 in all against 45. The grid's phase in y is therefore not the cause, and the grid starts on the die's origin
+again. The markers stand where the channels' wires turn into the strip under the south row's corners, and 899
+nets ran more than 40 um down a channel on M3 or M5 in that build. That cause is open.
 
 Top repeaters
 -------------
@@ -376,6 +379,55 @@ whose furthest load (or output port) lies more than 40 um away gets the same BUF
 then drives the long wire; repair sizes it with the rest. On that build's tree database 894 outputs and 156 inputs
 got one.
 
+That left 60 pins over at SS, the worst at 388 ps, nearly all at the end of 120 to 160 um of M3 or M5 down a
+channel. The global routes had those nets on the same layers, and repair on them left no slew miss, so the
+estimate's capacitance was short. Against the extracted parasitics of that build, nets with at least 85% of their
+length on one layer read these ratios of extracted to estimated capacitance:
+
+.. list-table:: Extracted over estimated capacitance, runs/top-route-11.rst
+   :header-rows: 1
+
+   * - layer
+     - nets
+     - median
+     - lower tenth
+     - upper tenth
+   * - M2
+     - 217
+     - 1.02
+     - 0.75
+     - 1.18
+   * - M3
+     - 881
+     - 1.07
+     - 0.68
+     - 1.35
+   * - M4
+     - 237
+     - 1.19
+     - 0.95
+     - 1.28
+   * - M5
+     - 173
+     - 1.31
+     - 0.98
+     - 1.48
+   * - M6
+     - 201
+     - 1.40
+     - 1.18
+     - 1.50
+   * - M7
+     - 359
+     - 0.82
+     - 0.78
+     - 1.46
+
+The strip and the channels pack long parallel wires more densely than the blocks that the platform's table was
+fitted on. Since runs/top-route-12.rst the top's estimates on global routes scale M3 to M6 by these medians (M7
+stays at the platform's figure), and repair on the global routes keeps 30% slew margin instead of 20%, which
+covers the upper tenth of M3 (1.35 / 1.07 = 1.26). The placement estimate is unchanged.
+
 The 100 um spacing itself was the larger fault. The global routes of the first try of runs/top-route-7.rst (with
 the pin buffers, at 100 um) read setup at -503 ps before repair and -81.5 ps after it, against +15.7 ps after the
 tree. Repair had split the crossings of the south row at 100 um, so the repeater meant for the middle of the
@@ -403,7 +455,11 @@ runs/clean-signoff-1.rst reached sign-off at -16.4 ps (47 endpoints). A second r
 database finds the paths again. The resizer's buffers on paths behind a partition output did not stay there, so
 each endpoint still under the 10 ps margin, with at least 60 ps of setup slack, gets an HB2xp67 delay cell just in
 front of its pin, one round at a time (``repair_hold_again`` in flow/warta_ufd/route.tcl). In runs/top-route-11.rst
-six such cells took the global routes from -14.1 ps to +10.0 ps.
+six such cells took the global routes from -14.1 ps to +10.0 ps, and sign-off read -6.78 ps at FF on 52
+endpoints, all from ``u_syn_port``'s skid registers into ``g_link[0].u_syn_link``, so routing and extraction took
+16.8 ps from that class. Paths that start in the port stages (``u_syn_port``, ``u_edge_port``) therefore get their
+delay cells up to 25 ps. A margin of 25 ps on every endpoint found 5,134 endpoints, where every other class had met
+hold at sign-off with 10 ps.
 
 Hold buffers on the routed database were tried first. The top's detailed routing then routes every net again from
 its guide, track assignment included: on the routed database of runs/clean-signoff-1.rst with 132 new cells, its

@@ -117,5 +117,45 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -clk_nets [join $subtree_nets " "]
 set_propagated_clock [all_clocks]
 
+# LEAF DRIVERS
+# The tree builder left some leaf buffers at one end of their clusters. Below g_link[5]'s output gate eight sinks
+# spread over 41 um of M2 and M3 with the buffer at the east end, and their clock slew read 98.7 ps at TT in
+# runs/top-route-11.rst (limit 60). A leaf buffer whose furthest sink lies further than leaf_reach moves to the
+# centre of its sinks, so that the long wire is its input, which is a clock net routed on M4 to M7.
+set leaf_reach 15.0                       ;# um, Manhattan
+set reach [ord::microns_to_dbu $leaf_reach]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+  set driver {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$master isBlock] || [string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      set sinks {}
+      break
+    } else {
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $x $y]
+    }
+  }
+  if {$driver eq {} || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [[$driver findITerm Y] getAvgXY] ok dx dy
+  set far 0
+  foreach sink $sinks {
+    set far [expr {max($far, abs([lindex $sink 0] - $dx) + abs([lindex $sink 1] - $dy))}]
+  }
+  if {$far <= $reach} continue
+  set master [$driver getMaster]
+  set x [expr {round([mean [lmap sink $sinks {lindex $sink 0}]] - [$master getWidth] / 2)}]
+  set y [expr {round([mean [lmap sink $sinks {lindex $sink 1}]] - [$master getHeight] / 2)}]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  incr moved
+}
+puts "leaf drivers: $moved moved to the centre of their sinks"
+
 detailed_placement -max_displacement {30 50}
 estimate_parasitics -placement

@@ -10,6 +10,7 @@ set repair_design_args {-max_wire_length 200 -slew_margin 20 -cap_margin 20}
 # A strip net of 75 loads behind one BUFx8 crossed 60 um on M2 and M3 and slewed 414 ps at SS in runs/top-route-6.rst
 # (limit 320), so repair also splits nets by fanout.
 set repair_max_fanout 24
+set route_slew_margin 30                  ;# per cent, on the global routes (LAYER CAPACITANCE ON GLOBAL ROUTES)
 # The partitions' inputs carry an 80 ps slew limit in their views (doc/floorplan_notes.rst). In runs/top-route-6.rst
 # 23 of them missed it behind drivers 60 to 130 um away: ring inputs on the west and east edges reached through the
 # channels, and syndrome inputs of the north row reached across the south row. An input whose driver lies further
@@ -29,6 +30,12 @@ set route_setup_margin 0
 # legalised and re-routed database a second round inserted 286 buffers and left two endpoints, both behind a
 # partition output, where the resizer's buffers did not stay. Such endpoints get delay cells just in front of their
 # pins, one round at a time, where setup leaves room.
+# In runs/top-route-11.rst this round ended at +10.00 ps on the global routes, and sign-off read -6.78 ps at FF on
+# 52 endpoints, all from u_syn_port's skid registers into g_link[0].u_syn_link: routing and extraction took 16.8 ps
+# from that class. Paths from the port stages therefore get 25 ps. At 25 ps for every endpoint the round found
+# 5,134 of them, where every class but this one met hold at sign-off with 10.
+set hold_port_stages {u_syn_port.* u_edge_port.*}
+set hold_port_stage_margin 25
 set hold_delay_cell HB2xp67_ASAP7_75t_R
 set hold_mend_rounds 4
 set hold_mend_setup_room 60.0             ;# ps of setup slack that an endpoint must keep
@@ -37,11 +44,23 @@ proc repair_hold_again {} {
   if {[catch {repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_limit} message]} {
     puts "hold repair stopped: $message"
   }
+  set port_stage_cells [get_cells $::hold_port_stages]
+  if {![llength $port_stage_cells]} {
+    error "route: no cell matches the port stages $::hold_port_stages"
+  }
   set count 0
   for {set round 1} {$round <= $::hold_mend_rounds} {incr round} {
     # Path ends go stale at the next timing query, so the endpoints are read out first.
     set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $::hold_margin]
     set candidates [lmap end $ends {get_property $end endpoint}]
+    set ends [find_timing_paths -path_delay min -from $port_stage_cells -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::hold_port_stage_margin]
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      if {[lsearch -exact $candidates $pin] < 0} {
+        lappend candidates $pin
+      }
+    }
     set pins {}
     foreach pin $candidates {
       set setup [get_property $pin slack_max]
@@ -59,7 +78,7 @@ proc repair_hold_again {} {
         -net_name net_hold_mend_$count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
     estimate_parasitics -global_routing
-    puts "hold mend round $round: [llength $pins] endpoints under $::hold_margin ps, $count delay cells so far"
+    puts "hold mend round $round: [llength $pins] endpoints under $::hold_margin ps ($::hold_port_stage_margin ps from the port stages), $count delay cells so far"
   }
   detailed_placement -max_displacement {30 50}
   check_placement -verbose
@@ -98,39 +117,31 @@ if {[info commands set_kit_parasitics_model] eq ""} {
   proc set_parasitics_model {} {
     set_kit_parasitics_model
     set_layer_rc -layer M8 -resistance 8.44656E-03 -capacitance 1.489E-01
+    correlate_layer_capacitance
     set_routing_layers -signal [lindex $::signal_layers 0]-M8 -clock [join $::clock_layers -]
   }
 }
 
-# GCELL GRID
-# The global router's gcells are 0.57 um square and count from the die's origin unless told otherwise. The partitions'
-# x origins lie on multiples of 0.57 um (partition_origin_grid in setup.tcl), but their y origins lie on the 0.192 um
-# grid of the M4 and M6 tracks, and the south row's edge (y = 46.272 um) stood 0.102 um past a gcell boundary: that
-# gcell row was 82% inside the partitions yet counted open, and 33 of the 52 router markers of
-# runs/clean-signoff-1.rst lay at the south row's corners with the strip. Every first global route therefore starts
-# its grid on the south row's edge in y, and on the die's origin in x, where the columns already sit on the grid.
-set gcell_size 0.57
-proc gcell_origin {} {
-  set block [ord::get_db_block]
-  set step [ord::microns_to_dbu $::gcell_size]
-  set south {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set y [[$inst getBBox] yMin]
-    if {$south eq {} || $y < $south} { set south $y }
-  }
-  if {$south eq {}} {
-    error "route: no partition to set the gcell grid's origin"
-  }
-  return [list 0 [expr {$south % $step}]]
-}
-if {[info commands global_route_kit] eq ""} {
-  rename global_route global_route_kit
-  proc global_route {args} {
-    if {[lsearch -regexp $args {^-(start_incremental|end_incremental|grid_origin)$}] < 0} {
-      lappend args -grid_origin [gcell_origin]
+# LAYER CAPACITANCE ON GLOBAL ROUTES
+# The platform's capacitance per layer comes from a correlation on small blocks. On the routed top of
+# runs/top-route-11.rst, the extracted capacitance of nets with at least 85% of their length on one layer, against the
+# platform's figure for the same wires, had a median ratio of 1.02 on M2 (217 nets), 1.07 on M3 (881), 1.19 on M4
+# (237), 1.31 on M5 (173), 1.40 on M6 (201) and 0.82 on M7 (359): the strip and the channels pack long parallel wires
+# more densely than those blocks. The 58 slew misses at SS in that build were all long wires that the global routes
+# had estimated under the limit, most of them 120 to 150 um of M3 or M5 down a channel (net19944: 6.24 kOhm and
+# 38.3 fF extracted for 146 um of M3). Estimates on the global routes therefore take the medians, with M7 left at
+# the platform's figure. The placement estimate (set_wire_rc) and the clock's M5 figure are set before this and do
+# not change.
+set layer_capacitance_ratio {M3 1.07 M4 1.19 M5 1.31 M6 1.40}
+proc correlate_layer_capacitance {} {
+  set handle [open $::kit_dir/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  foreach {layer ratio} $::layer_capacitance_ratio {
+    if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $text -> resistance capacitance]} {
+      error "route: no capacitance for $layer in $::kit_dir/setRC.tcl"
     }
-    global_route_kit {*}$args
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$ratio * $capacitance}]
   }
 }
 
@@ -221,6 +232,15 @@ if {[info commands repair_design_kit] eq ""} {
   proc repair_design {args} {
     if {$::parasitics_source eq "-placement" && [buffer_partition_inputs] > 0} {
       estimate_parasitics -placement
+    }
+    # On the global routes the slew margin covers the spread of the capacitance ratios above: the densest channel
+    # wires of M3 (the upper tenth) read 1.35 times the platform's figure, 1.26 times the median taken.
+    if {$::parasitics_source eq "-global_routing"} {
+      set at [lsearch -exact $args -slew_margin]
+      if {$at < 0} {
+        error "route: repair_design on the global routes without -slew_margin"
+      }
+      lset args [expr {$at + 1}] $::route_slew_margin
     }
     set_max_fanout $::repair_max_fanout [current_design]
     repair_design_kit {*}$args
