@@ -70,5 +70,96 @@ in the functional session with the scan enable free, 38 on ``g_link[*].u_syn_lin
 The cells on the scan inputs were not aimed at and cost about 0.2% of the top's cell area. No slew or capacitance
 miss is left on the global routes.
 
-Detailed routing started at 19:10 on 14 threads. Its figures, the ECO stage's and the sign-off run follow below
-when they are in.
+Detailed routing
+----------------
+
+.. list-table:: Detailed routing, violations after each pass (14 threads)
+   :header-rows: 1
+
+   * - pass
+     - runs/clean-signoff-1.rst
+     - runs/top-route-11.rst
+     - this build
+   * - 1
+     - 25,303
+     - 28,165
+     - 26,677
+   * - 2
+     - 7,138
+     - 8,578
+     - 7,486
+   * - 3
+     - 5,975
+     - 7,344
+     - 6,277
+   * - 4
+     - 1,050
+     - 1,684
+     - 1,033
+   * - 5
+     - 395
+     - 805
+     - 269
+   * - 6
+     - 194
+     - 466
+     - 135
+   * - last
+     - 52
+     - 94
+     - 48
+
+Passes 7 to 11 left 86, 76, 68, 66 and 48. The stage took 12,964 s (3 h 36 min), the first pass about 40 minutes.
+
+After routing
+-------------
+
+.. list-table:: ECO stage on the extracted routed top (reports/5_eco.rpt)
+   :header-rows: 1
+
+   * - quantity
+     - runs/top-route-11.rst
+     - this build
+   * - func setup at SS before / after the ECO's swaps (ps)
+     - +12.03 after
+     - -11.14 (one endpoint) / +1.13
+   * - func hold at FF before / after (ps)
+     - -6.78 after (52 endpoints)
+     - -1.74 (one endpoint) / +2.44
+   * - shift hold at FF after (ps)
+     - +5.67
+     - +2.32
+   * - swaps
+     - not recorded here
+     - 1 for setup, 1 for hold, none undone
+   * - partition clock pins at SS after the balance (ps)
+     - 219.8 to 229.9
+     - 228.7 to 231.5
+   * - top registers at SS before the balance (ps)
+     - 440.0 to 520.8 (80.8)
+     - 422.9 to 537.0 (114.1)
+
+The hold class of the port stages is closed in the flow's own timing, and setup needed one swap. The top's
+registers spread 33 ps more than in runs/top-route-11.rst: the latest stand in ``g_link[1]``'s registers (537.0 ps)
+and the earliest in the top's own groups (422.9 ps). The cause is not yet read. The tree's groups are balanced on
+the placement estimate, which this build did not change, so the 70 moved leaf buffers are the first suspect.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/warta_ufd.toml`` on this build, 1,493 s: SIGNOFF FAIL, 22 passed.
+
+- slack: setup +1.13 ps at SS and hold +2.10 ps at FF in both modes, both met. The check fails only because the
+  pending row for hold no longer matches a miss; that row is to be removed.
+- electrical: slew 5 pins over at SS (60 before), worst ``place14645/A`` at 365.2 ps; 1 pin at TT and FF.
+- clocks: clock slew 4 pins at TT (14 before), worst 70.1 ps on ``g_link[1].u_edge_link.out_data[9]/CLK``.
+- routing 48 router markers, LVS 12 shorts (14 before).
+- drc fails on two M4.S.2 markers at (185.86, 42.92) um in the strip, at the router markers there.
+- record fails on the cell area (4,329 um2 against the recorded 4,077.4).
+
+Own checks: flat-timing passes in both modes at SS and FF (first time on a routed top). targets-warta_ufd,
+scan-shift-warta_ufd and ir-sum pass. clocks-warta_ufd fails on the top's register skew, 114.0 ps at SS and 96.3 ps
+at FF against 80. clocks-flat fails on crossing skew, 143.5 ps at SS against 100 (84.4 ps at FF passes).
+
+Hold, signal slew and clock slew improved at their causes. The register and crossing skews got worse, and the
+DRC markers are new. Neither cause has been read yet.
