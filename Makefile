@@ -29,20 +29,40 @@ early: ci-flow synth-rtl-warta_ufd
 # Every level is rebuilt to GDS, judged by the signoff command, then by the project's own scripts. Every step runs
 # even after a failure, and the target fails at the end if any did. The bump sources are written again from the
 # top's final DEF first, so that the IR check reads the bumps of the die just built.
+# The steps run side by side, SIGNOFF_JOBS at a time, each step's output kept together and its exit status written
+# to build/signoff_status/STEP. Three orders stay: the engine's sign-off before the top's (both write
+# runs/signoff.csv under --record), the IR sum after both (it reads their reports), and the two flat checks one
+# after the other (they share build/flat).
 SIGNOFF_LEVELS := ufd_engine warta_ufd
 OWN_CHECKS := scan-shift-ufd_engine scan-shift-warta_ufd reset-sim expansion-rate targets-ufd_engine targets-warta_ufd \
   clocks-ufd_engine clocks-warta_ufd clocks-flat flat-timing ir-sum
+SIGNOFF_JOBS ?= 4
+SIGNOFF_STEPS := $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) $(OWN_CHECKS)
+SIGNOFF_STATUS := build/signoff_status
 
 signoff: gds-ufd_engine abstract-ufd_engine gds-warta_ufd power-sources
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-step-,$(SIGNOFF_STEPS)) || true
 	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-$$level"; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null); \
+	  [ "$$status" = 0 ] || failed="$$failed $$(echo $$step | sed 's/^signoff-level-/signoff-/')"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
+
+# One step of make signoff: runs it and writes its exit status, which is missing if the step never ran
+signoff-level-%:
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS)
+
+signoff-step-%:
+	@echo "signoff step $* started $$(date -u +%FT%TZ)"; \
+	$(MAKE) --no-print-directory $*; status=$$?; echo $$status > $(SIGNOFF_STATUS)/$*; \
+	echo "signoff step $* ended $$(date -u +%FT%TZ) with status $$status"
+
+signoff-step-signoff-level-warta_ufd: | signoff-step-signoff-level-ufd_engine
+signoff-step-ir-sum: | signoff-step-signoff-level-ufd_engine signoff-step-signoff-level-warta_ufd
+signoff-step-flat-timing: | signoff-step-clocks-flat
 
 # The bump array at the top, from the final grid
 power-sources: final-warta_ufd
