@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+"""Write the report excerpts of runs/reports/ from one make signoff.
+
+    python3 scripts/report_excerpts.py LOG --build BUILD --source TEXT [--out runs/reports]
+
+LOG is the printed output of make signoff, whose steps (Makefile, SIGN-OFF) each print a block between
+"signoff step NAME started" and "signoff step NAME ended ... with status N". Each excerpt is the block of one step,
+or a flat timing report from BUILD/flat, under a first line that names its source (TEXT, for example "make signoff
+SIGNOFF_ARGS=--record on a clean clone of 0123abc (runs/clean-signoff-2.rst)"). Every step and report named below
+must be found, or nothing is written and the script exits 1.
+"""
+
+import argparse
+import pathlib
+import re
+import sys
+
+# excerpt file: make signoff step
+STEPS = {
+    "engine_signoff.txt": "signoff-level-ufd_engine",
+    "top_signoff.txt": "signoff-level-warta_ufd",
+    "engine_targets.txt": "targets-ufd_engine",
+    "top_targets.txt": "targets-warta_ufd",
+    "engine_clocks.txt": "clocks-ufd_engine",
+    "top_clocks.txt": "clocks-warta_ufd",
+    "top_clocks_flat.txt": "clocks-flat",
+    "engine_scan_shift.txt": "scan-shift-ufd_engine",
+    "top_scan_shift.txt": "scan-shift-warta_ufd",
+    "reset_sim.txt": "reset-sim",
+    "expansion_rate.txt": "expansion-rate",
+    "ir_sum.txt": "ir-sum",
+    "flat_timing_summary.txt": "flat-timing",
+}
+FLAT = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "FF")]
+
+START = re.compile(r"^signoff step (\S+) started (\S+)$")
+END = re.compile(r"^signoff step (\S+) ended (\S+) with status (\d+)$")
+
+
+def blocks(log_text):
+    """Every step's lines and status, from the log of make signoff"""
+    found = {}
+    current = None
+    for line in log_text.splitlines():
+        start = START.match(line)
+        end = END.match(line)
+        if start:
+            current = start.group(1)
+            found[current] = {"lines": [], "status": None, "start": start.group(2)}
+        elif end:
+            if end.group(1) != current:
+                raise ValueError(f"step {end.group(1)} ends inside step {current}")
+            found[current]["status"] = int(end.group(3))
+            found[current]["end"] = end.group(2)
+            current = None
+        elif current is not None:
+            found[current]["lines"].append(line)
+    if current is not None:
+        raise ValueError(f"step {current} has no end")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("log")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--source", required=True)
+    parser.add_argument("--out", default="runs/reports")
+    args = parser.parse_args()
+
+    try:
+        steps = blocks(pathlib.Path(args.log).read_text())
+    except (OSError, ValueError) as error:
+        print(f"report_excerpts: {error}", file=sys.stderr)
+        return 1
+
+    excerpts = {}
+    missing = []
+    for name, step in STEPS.items():
+        block = steps.get(step)
+        if block is None or block["status"] is None or not block["lines"]:
+            missing.append(f"step {step}")
+            continue
+        head = (f"# Excerpt of {args.source}: make {step}, exit status {block['status']}, "
+                f"{block['start']} to {block['end']}")
+        excerpts[name] = "\n".join([head] + block["lines"]) + "\n"
+    for mode, corner in FLAT:
+        report = pathlib.Path(args.build) / "flat" / f"timing_{mode}_{corner}.rpt"
+        if not report.is_file() or report.stat().st_size == 0:
+            missing.append(str(report))
+            continue
+        head = f"# Excerpt of {args.source}: make flat-timing, build/flat/{report.name}"
+        excerpts[f"flat_timing_{mode}_{corner}.txt"] = head + "\n" + report.read_text()
+
+    if missing:
+        for item in missing:
+            print(f"report_excerpts: FAIL {item} not found", file=sys.stderr)
+        return 1
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for name, text in excerpts.items():
+        (out / name).write_text(text)
+    print(f"report_excerpts: {len(excerpts)} excerpts written to {out}")
+    for step, block in sorted(steps.items()):
+        print(f"report_excerpts: step {step} status {block['status']}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
