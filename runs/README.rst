@@ -341,6 +341,16 @@ stood that hour; their records say which RTL they read.
      - 0
      - 94 routing markers
      - 4,223.5
+   * - top-route-12
+     - f50caf8, from clean-signoff-1's placement, 14 threads from the tree on
+     - warta_ufd
+     - routed, ECO, final, whole sign-off run and own checks
+     - +1.13 (SS, extracted)
+     - 0
+     - +2.10 (FF)
+     - 0
+     - 48 routing markers, 2 DRC markers
+     - 4,329.0
    * - mutants-3
      - 3226d71 (RTL of 766b454)
      - warta_ufd
