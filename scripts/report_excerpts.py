@@ -1,21 +1,11 @@
 #!/usr/bin/env python3
-"""Write the report excerpts of runs/reports/ from one make signoff.
-
-    python3 scripts/report_excerpts.py LOG --build BUILD --source TEXT [--out runs/reports]
-
-LOG is the printed output of make signoff, whose steps (Makefile, SIGN-OFF) each print a block between
-"signoff step NAME started" and "signoff step NAME ended ... with status N". Each excerpt is the block of one step,
-or a flat timing report from BUILD/flat, under a first line that names its source (TEXT, for example "make signoff
-SIGNOFF_ARGS=--record on a clean clone of 0123abc (runs/clean-signoff-2.rst)"). Every step and report named below
-must be found, or nothing is written and the script exits 1.
-"""
-
 import argparse
 import pathlib
 import re
 import sys
 
-# excerpt file: make signoff step
+# EXCERPTS
+# Each is the block that make signoff prints for one step, between its started and ended lines.
 STEPS = {
     "engine_signoff.txt": "signoff-level-ufd_engine",
     "top_signoff.txt": "signoff-level-warta_ufd",
@@ -61,7 +51,7 @@ def blocks(log_text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="runs/reports/ excerpts from the printed output of make signoff")
     parser.add_argument("log")
     parser.add_argument("--build", required=True)
     parser.add_argument("--source", required=True)
