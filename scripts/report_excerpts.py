@@ -28,25 +28,35 @@ END = re.compile(r"^signoff step (\S+) ended (\S+) with status (\d+)$")
 
 
 def blocks(log_text):
-    """Every step's lines and status, from the log of make signoff"""
+    """Every step's lines, times and status, from the log of make signoff"""
+    # A step's output is written in one piece by the inner make when the step finishes, right before its ended line,
+    # while the started lines of other steps can come at any time. So a step's lines are the block above its ended
+    # line, over any started lines, up to the line of another step.
+    lines = log_text.splitlines()
+    starts = {}
     found = {}
-    current = None
-    for line in log_text.splitlines():
+    for number, line in enumerate(lines):
         start = START.match(line)
-        end = END.match(line)
         if start:
-            current = start.group(1)
-            found[current] = {"lines": [], "status": None, "start": start.group(2)}
-        elif end:
-            if end.group(1) != current:
-                raise ValueError(f"step {end.group(1)} ends inside step {current}")
-            found[current]["status"] = int(end.group(3))
-            found[current]["end"] = end.group(2)
-            current = None
-        elif current is not None:
-            found[current]["lines"].append(line)
-    if current is not None:
-        raise ValueError(f"step {current} has no end")
+            starts[start.group(1)] = start.group(2)
+            continue
+        end = END.match(line)
+        if not end:
+            continue
+        step = end.group(1)
+        if step not in starts:
+            raise ValueError(f"step {step} ends without a start")
+        above = number - 1
+        while above >= 0 and START.match(lines[above]):
+            above -= 1
+        top = above
+        while top >= 0 and not START.match(lines[top]) and not END.match(lines[top]):
+            top -= 1
+        found[step] = {"lines": lines[top + 1:above + 1], "status": int(end.group(3)), "start": starts[step],
+                       "end": end.group(2)}
+    unfinished = sorted(set(starts) - set(found))
+    if unfinished:
+        raise ValueError(f"step {unfinished[0]} has no end")
     return found
 
 
