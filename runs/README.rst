@@ -351,6 +351,16 @@ stood that hour; their records say which RTL they read.
      - 0
      - 48 routing markers, 2 DRC markers
      - 4,329.0
+   * - clean-signoff-2
+     - ff53352, clean checkout (engine and top placement built on 0d04a72, same inputs); release 1.0
+     - both
+     - make signoff: engine SIGNOFF PASS, top SIGNOFF OPEN
+     - +3.5 engine, +8.5 top
+     - 0
+     - +3.2 engine, +0.5 top (FF)
+     - 0
+     - engine 0; top 43 routing markers, 2 DRC markers
+     - 5,277.4 engine, 4,355.9 top
    * - mutants-3
      - 3226d71 (RTL of 766b454)
      - warta_ufd

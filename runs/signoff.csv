@@ -6,27 +6,27 @@ ufd_engine,core_area_um2,15138.9
 ufd_engine,die_area_um2,16225.1
 ufd_engine,excepted_endpoints,296
 ufd_engine,exceptions,11
-ufd_engine,hold_slack_ns,0.003221
+ufd_engine,hold_slack_ns,0.003192
 ufd_engine,max_delays_ns,1
 ufd_engine,period_ns,1.111
-ufd_engine,power_mw,61.6245
-ufd_engine,setup_slack_ns,0.001229
+ufd_engine,power_mw,61.6249
+ufd_engine,setup_slack_ns,0.003478
 ufd_engine,synth_cells,34630
 ufd_engine,timed_endpoints,22060
-ufd_engine,wire_length_um,260771
+ufd_engine,wire_length_um,260759
 warta_ufd,bench_expansions_per_cycle,0.387
 warta_ufd,bench_window_cycles,380
-warta_ufd,cell_area_um2,4077.36
+warta_ufd,cell_area_um2,4355.94
 warta_ufd,core_area_um2,177726
 warta_ufd,die_area_um2,181648
 warta_ufd,excepted_endpoints,744
 warta_ufd,exceptions,17
-warta_ufd,hold_slack_ns,-0.016352
+warta_ufd,hold_slack_ns,0.000539
 warta_ufd,max_delays_ns,1
 warta_ufd,multicycles,3
 warta_ufd,period_ns,1.111
-warta_ufd,power_mw,496.644
-warta_ufd,setup_slack_ns,0.002695
+warta_ufd,power_mw,496.733
+warta_ufd,setup_slack_ns,0.008529
 warta_ufd,synth_cells,14394
 warta_ufd,timed_endpoints,23798
-warta_ufd,wire_length_um,886538
+warta_ufd,wire_length_um,885112
