@@ -789,34 +789,28 @@ Known limits
 
 signoff/pending lists every open miss with its figure. For the chip these matter:
 
-- In runs/clean-signoff-1.rst detailed routing of the top ended with 52 markers, of which the sign-off run still
-  counts 45 as router markers and 6 as LVS shorts. 33 of the 52 lie where the strip meets the south row, at
-  ``u_engine0``'s west edge (x = 13.7 um) and ``u_engine1``'s east edge (x = 303.7 um). The south row's edge at
-  y = 46.272 um lies 0.10 um past a 0.57 um gcell boundary, and that gcell row is counted open although 82% of it
-  is inside the partition. 16 more lie in the strip at x = 445.5 um, around the root net of ``g_link[3]``'s output
-  gate (signoff/pending). The DRC deck found no violation on the 372 of the die's 1,860 windows it ran on
-  (runs/reports/top_signoff.txt).
-- 86 pins of the top are over their slew limit at SS in runs/clean-signoff-1.rst (27 at TT and 17 at FF), worst
-  ``place13917/A`` at 445 ps against 320 ps. The two worst pins are the strip's BUFx3 on ring data from the outputs
-  of ``u_engine7`` and ``u_engine5``, which the partition's own output driver takes about 130 um across the south
-  row (signoff/pending).
-- Flat timing of runs/clean-signoff-1.rst meets setup at SS (+2.7 ps) and misses hold at FF in the functional mode
-  by 18.4 ps (TNS -454.3 ps, on 16 engine-to-top and 34 top endpoints), worst from ``u_engine1/edge_data_reg[89]``
-  to ``g_link[1].u_edge_link.skid_data[89]`` (runs/reports/flat_timing_*.txt). The shift mode meets both checks at
-  SS and FF. The top's sign-off run, which sees the partitions through their views, misses hold by 16.4 ps at FF on
-  47 endpoints and by 0.6 ps at TT on one, worst from ``u_syn_port.skid_data[123]`` to
-  ``g_link[0].u_syn_link.in_data[123]`` (runs/reports/top_signoff.txt). The run record traces both misses to the
-  link stages' registers, which are clocked 72 to 84 ps after the port stages' and the partitions' registers at FF.
-- In runs/clean-signoff-1.rst the top's registers skew by 96.8 ps at SS and 87.9 ps at FF against 80, and the
-  crossing skew is 131.7 ps at SS against 100 and 84.5 ps at FF (runs/reports/top_clocks.txt,
-  runs/reports/top_clocks_flat.txt). The ``core_clk`` partition pins meet their 245 ps budget there (227.7 to
-  237.7 ps at SS). Six of the strip's clock pins are over the 60 ps clock slew limit at TT, worst 91.8 ps at
-  ``g_link[5].u_edge_link.out_data[15]`` (runs/reports/top_signoff.txt).
+- Release 1.0 (ff53352, runs/clean-signoff-2.rst) is not signed off. The engine passes its sign-off run, and the
+  top's run ends SIGNOFF OPEN with setup and hold met (+8.5 ps at SS, +0.5 ps at FF) and the misses below on
+  pending rows. The rest of this note gives figures of runs/clean-signoff-1.rst where it names that run.
+- Detailed routing of the release's top ended with 43 markers, among them 6 LVS shorts and 2 M4.S.2 DRC markers.
+  17 markers and both DRC markers lie in the strip at x = 445 to 446 um, y = 41 to 42 um, below ``u_engine2``. 25
+  lie on partition edges, six of them M5 and M6 shorts of ``engine_ring_in_data`` with ``u_engine0`` at its east
+  edge (x = 152.7 um). The DRC deck ran on 372 of the die's 1,860 windows (runs/reports/top_signoff.txt).
+- 10 pins of the top are over their slew limit at SS (6 at TT and at FF), worst ``place14623/A`` at 411.2 ps
+  against 320 ps, at the strip's first buffers after far partition outputs.
+- Flat timing of the release meets the functional mode at SS and FF (setup +3.5 ps at SS, hold +0.5 ps at FF) and
+  misses hold in shift mode at FF by 1.2 ps on one port path, ``edge_ready`` to ``u_edge_port.skid_valid``
+  (runs/reports/flat_timing_shift_FF.txt). The input delay of that port follows the tree's mean arrival, and the
+  register's clock arrives 39.5 ps later.
+- The top's registers skew by 113.4 ps at SS and 89.1 ps at FF against 80, and the crossing skew is 157.4 ps at SS
+  and 100.4 ps at FF against 100 (runs/reports/top_clocks.txt, runs/reports/top_clocks_flat.txt). The
+  ``core_clk`` partition pins meet their 245 ps budget (219.5 to 227.8 ps at SS). 12 of the strip's clock pins are
+  over the 60 ps clock slew limit at TT, worst 93.5 ps at ``g_link[5].u_edge_link.out_data[15]``.
 - The expansion rate on a long list is 0.677 against one expansion a cycle, after three attempts
   (runs/expansion-rate-1.rst, runs/expansion-rate-2.rst), and the bank read ports limit it now. On the workload the
   engine averages 0.387 expansions a cycle and 380 cycles a window against at most 800.
 - Each engine's flag-clear toggle is reset only when ``core_rst_n`` is released after ``ring_rst_n`` (see Resets).
 - The reset simulation (``make reset-sim``) covers power-on reset only, on the RTL as Yosys elaborates it.
 - Mutant survivors of the top's sign-off run on the current RTL (1, 4, 16, 92 and 100, in runs/top-route-6.rst and
-  again in runs/clean-signoff-1.rst) are not yet argued.
+  again in runs/clean-signoff-1.rst and runs/clean-signoff-2.rst) are not yet argued.
 - The SRAM views are typical only and their GDS cells are empty.

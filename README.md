@@ -115,9 +115,9 @@ Open (signoff/pending lists every miss with its figure, cause and attempts):
   (runs/top-route-6.rst, -7, -11, -12). The DRC markers have no attempt of their own.
 - Flat timing in shift mode misses hold at FF by 1.2 ps on one port path (`edge_ready` to
   `u_edge_port.skid_valid`), new in this build.
-- doc/integration.rst and doc/clock_plan.rst still give the figures of runs/clean-signoff-1.rst (latencies per
-  partition, port timing, correlation, known limits), each naming that run. They are yet to be brought to the
-  release build, whose figures stand in runs/reports/.
+- doc/integration.rst (apart from its known limits) and doc/clock_plan.rst still give the figures of
+  runs/clean-signoff-1.rst (latencies per partition, port timing, correlation), each naming that run, while the
+  excerpts in runs/reports/ now hold the release build's. They are yet to be brought to the release build.
 - The expansion rate is 0.677 on the long list against one, after three attempts (runs/expansion-rate-1.rst,
   runs/expansion-rate-2.rst); the bank read ports limit it now.
 - Each engine's flag-clear toggle is reset only when `core_rst_n` is released after `ring_rst_n` (doc/interface.rst,
