@@ -156,7 +156,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `.ci/run` (runs `make ci`) | the test command: bank-map proof, model and case checks, bench with coverage and mutants on both levels, reset simulation, the long-list expansion rate, the IR sum's failure on bad reports, engine flow through global placement with its constraint checks, early sign-off of both levels, floorplan and scan check and its failure on broken settings |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make gds-ufd_engine`, `make gds-warta_ufd` | the flow to GDS; each stage keeps a database in build/LEVEL/ and is redone only when its inputs change |
-| `make signoff` | every level rebuilt to GDS, then `signoff run` on both levels and the own scripts, `SIGNOFF_JOBS` (4) steps at a time, with each step's exit status in build/signoff_status/ (about six hours at `THREADS=14`) |
+| `make signoff` | every level rebuilt to GDS, then `signoff run` on both levels and the own scripts, `SIGNOFF_JOBS` (4) steps at a time, with each step's exit status in build/signoff_status/ (about five hours at `THREADS=14`, runs/clean-signoff-2.rst) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/views/, then `make views-check` on the assembled GDS (`make views-check-bad` shows it fail) |
 | `make correlation` | the top timed with the partition's views against flat timing, per class, mode and corner (`make correlation-bad` shows it fail) |
 | `scripts/report_excerpts.py LOG --build build --source TEXT` | the excerpts of runs/reports/ from the printed output of `make signoff` (generated files) |
