@@ -16,10 +16,12 @@ ring and its registers. The two are asynchronous. In shift mode both run at 10 n
 
 At the top, ``core_rst_n`` and ``ring_rst_n`` are asynchronous active-low pins. Each passes a two-flop reset
 synchronizer next to its pin, so a reset is asserted two rising edges of its clock after the pin falls and released
-two edges after it rises. The synchronizer has no asynchronous clear and every register behind it is reset
-synchronously, so the clock must run during reset. A reset must be held for at least 4 cycles of its clock. The
-top registers its synchronized core reset once more for each engine row, so the engines enter and leave the core
-reset two ``core_clk`` cycles after the top's own registers, and the ring reset one ``ring_clk`` cycle after them.
+two edges after it rises. At the top, the outputs of a domain are low after the third rising edge of its clock after
+its pin falls. A beat or word that they show up to that edge is transferred, and syndrome beats and ring words taken
+up to it are lost with the reset. The synchronizer has no asynchronous clear and every register behind it is reset
+synchronously, so the clock must run during reset. A reset must be held for at least 4 cycles of its clock. The top
+registers its synchronized core reset once more for each engine row, so the engines enter and leave the core reset
+two ``core_clk`` cycles after the top's own registers, and the ring reset one ``ring_clk`` cycle after them.
 
 At the partition, ``core_rst_n`` and ``ring_rst_n`` are synchronous active-low inputs, already synchronized by the
 top. The engine registers each once at its port, so the engine enters and leaves reset one cycle after its port.
@@ -143,10 +145,10 @@ Order and throughput
 
 Maps leave in the order in which their windows' first beats were accepted. Each engine holds at most one window.
 Between windows ``syn_ready`` is high only while an engine is enabled by the dispatch mask, holds no window and is
-not busy, and no earlier window still waits for its engine, so the first beat of a window is accepted only when
-an engine is free for it. Within a window it follows the chosen engine's link stage. An engine is free again once
-its map's last beat has left the ``edge_*`` pins. An engine that finishes early holds its map until every earlier
-window's map has been sent.
+not busy, and no earlier window still waits for its engine, so the first beat of a window is accepted only when an
+engine is free for it. Within a window it follows the chosen engine's link stage. An engine is free for a window
+whose first beat is accepted on a later edge than the one on which its map's last beat leaves the ``edge_*`` pins. An
+engine that finishes early holds its map until every earlier window's map has been sent.
 
 Once a map's first beat has been transferred, and while ``edge_ready`` stays high, each further beat of that map
 follows within three cycles of the one before (one beat every two cycles from an engine that did not wait).
@@ -174,12 +176,12 @@ bits           field
 15:0           write data, or read data in a response
 =============  ==========================================================================
 
-A node that receives a request (bit 30 clear) with hop count 0 serves it and sends on a response with the same
-write bit, hop count and register number. A read response carries the register's value. A write response carries
-the 16 bits written, or zero if the register is read-only. A register number with no register reads as zero and
-ignores writes. A request with a nonzero hop count is sent on with the count decreased by one, and a response is
-sent on unchanged, including a response that enters on ``ring_in``. A request for hop 9 or more therefore leaves
-on ``ring_out`` as a request (bit 30 clear) with its count decreased by nine, and the sender must treat it as
+A node that receives a request (bit 30 clear) with hop count 0 serves it and sends on a response with the same write
+bit, hop count and register number. A read response carries the register's value. A write response carries the 16
+bits written, or zero if the register is read-only. A register number with no register reads as zero, ignores writes
+and answers a write with zero. A request with a nonzero hop count is sent on with the count decreased by one, and a
+response is sent on unchanged, including a response that enters on ``ring_in``. A request for hop 9 or more therefore
+leaves on ``ring_out`` as a request (bit 30 clear) with its count decreased by nine, and the sender must treat it as
 unanswered. The data bits of a cycle with ``ring_in_valid`` low are ignored.
 
 Hop counts by engine: engine 0 is 1, engine 1 is 2, engine 2 is 3, engine 3 is 4, engine 7 is 5, engine 6 is 6,
@@ -238,9 +240,11 @@ holds in that cycle, and the window keeps that engine to its end. If that mask e
 waits until one is enabled and free.
 
 ``ROUNDS`` counts the growth rounds of the algorithm in the plan, so it is exact and can be checked against the
-reference model. ``EXPANSIONS`` counts listed vertices taken in growth phases (a vertex taken again after a replay
-is not counted twice), and ``GROWTH_CYCLES`` counts cycles with the engine in a growth phase. Their ratio is the
-expansion rate that the workload reports.
+reference model. ``EXPANSIONS`` counts listed vertices taken in growth phases (every vertex of the window in a scan
+round, and a vertex taken again after a replay only once), and ``GROWTH_CYCLES`` counts cycles with the engine in a
+growth phase. Which vertices reach the next list can depend on the order of expansions in a round, so
+``EXPANSIONS``, unlike ``ROUNDS``, is not fixed by the decoding rule alone. ``EXPANSIONS`` over ``GROWTH_CYCLES``
+is the expansion rate that the workload reports.
 
 Resets
 ------

@@ -416,9 +416,10 @@ Top
 - ``ufd_link_stage`` is a two-entry skid buffer with registered valid, ready, last and data. Each engine link
   crosses one stage per direction (16 stages), and the top's two ports have one stage each (``u_syn_port``,
   ``u_edge_port``). Every stage sits in the south strip.
-- ``ufd_dispatch`` takes a window's first beat from ``u_syn_port``, chooses, one cycle later and with the mask of that
-  cycle, the first engine after the last one chosen (in index order, wrapping) that is enabled by ``DISPATCH_MASK``,
-  does not hold a window and does not report ``busy``, and records it in the order queue (eight entries). The
+- ``ufd_dispatch`` chooses, in the cycle after the window's first beat is accepted on the pins and with the mask of
+  that cycle, the first engine after the last one chosen (in index order, wrapping) that is enabled by
+  ``DISPATCH_MASK``, does not hold a window and does not report ``busy``, and records it in the order queue (eight
+  entries). The
   window's beats then go to that engine's stage until ``syn_last``. The port stage takes a window's first beat only
   while an enabled engine is free.
 - ``ufd_collect`` connects the stage of the engine at the head of the order queue to ``u_edge_port`` and holds every
