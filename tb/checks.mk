@@ -82,8 +82,6 @@ reset-sim-bad:
 # EXPANSION RATE
 # The testbench with the probe of tb/rate_probe.sv bound into it, built apart from the sign-off bench
 RATE_WORK ?= $(CHECKS)/expansion_rate
-RATE_CASES ?= tests/cases
-RATE_LOG ?= long_list.log
 RATE_BENCH := $(RATE_WORK)/obj/rate_bench
 RATE_SOURCES ?= $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") \
   rtl/models/fakeram7_256x32.sv rtl/models/fakeregfile_128x64.sv tb/scan/icg_model.v tb/warta_ufd_tb.sv tb/rate_probe.sv
@@ -96,30 +94,62 @@ $(RATE_BENCH): $(RATE_SOURCES) design.json
 	    || { tail -n 20 $(RATE_WORK)/verilate.log >&2; rm -f $@; echo "expansion-rate: Verilator build failed" >&2; exit 1; }; \
 	  echo "expansion-rate: built in $$(( $$(date +%s) - start )) s"
 
-expansion-rate: $(RATE_BENCH)
-	@timeout 120 $(RATE_BENCH) +test=long_list +cases=$(RATE_CASES) > $(RATE_WORK)/$(RATE_LOG) 2>&1; status=$$?; \
-	  log=$(RATE_WORK)/$(RATE_LOG); \
-	  grep -E '^(BENCH|FIGURE|NOTE)' $$log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $$log; then \
-	    echo "expansion-rate: the long_list run failed (exit status $$status)" >&2; exit 1; fi; \
-	  test $$(grep -c -E '^FIGURE expansion_rate_long_list [0-9]+\.[0-9]{3}$$' $$log) -eq 1 \
-	    || { echo "expansion-rate: no single FIGURE expansion_rate_long_list line with a rate" >&2; exit 1; }; \
-	  test $$(grep -c -E '^NOTE stalls( [a-z_]+=[0-9]+){6}$$' $$log) -eq 1 \
-	    && grep -q -E '^NOTE stalls bank_port=[0-9]+ window_room=[0-9]+ push_staging=[0-9]+ find_queue=[0-9]+ squash=[0-9]+ other=[0-9]+$$' $$log \
-	    || { echo "expansion-rate: no single NOTE stalls line with the six causes" >&2; exit 1; }; \
-	  echo "expansion-rate: $$(awk '$$1 == "FIGURE" { print $$3 }' $$log) expansions a cycle on the longest list"
+# Long-list cases, each staged alone as long_list.hex in its own folder, because the long_list test reads that name
+RATE_CASE_DIR ?= tests/cases
+RATE_CASES ?= long_list $(foreach n,1 2 3 4 5 6,long_list_time_pair_$(n)) \
+  $(foreach n,1 2 3,long_list_column_pair_$(n))
+RATE_STAGE ?= $(RATE_WORK)/cases
+RATE_TIMEOUT ?= 120
+RATE_STALLS := bank_port=[0-9]+ window_room=[0-9]+ push_staging=[0-9]+ find_queue=[0-9]+ squash=[0-9]+ other=[0-9]+
 
-# The first workload window in place of the long-list case lists 15 vertices a round, so the run must fail
-# on the 300-vertex check alone and print no figure.
+# The figure is the lowest rate over the cases, and any failed case withholds it.
+expansion-rate: $(RATE_BENCH)
+	@failed=0; count=0; lowest=; lowest_case=; start=$$(date +%s); \
+	  for name in $(RATE_CASES); do \
+	    count=$$((count + 1)); folder=$(RATE_STAGE)/$$name; log=$$folder/long_list.log; \
+	    rm -rf $$folder; mkdir -p $$folder; \
+	    if [ ! -f $(RATE_CASE_DIR)/$$name.hex ]; then \
+	      echo "expansion-rate: $$name has no case file $(RATE_CASE_DIR)/$$name.hex" >&2; failed=$$((failed + 1)); continue; fi; \
+	    cp $(RATE_CASE_DIR)/$$name.hex $$folder/long_list.hex; \
+	    timeout $(RATE_TIMEOUT) $(RATE_BENCH) +test=long_list +cases=$$folder > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 124 ]; then \
+	      echo "expansion-rate: $$name timed out after $(RATE_TIMEOUT) s" >&2; failed=$$((failed + 1)); continue; fi; \
+	    if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $$log || grep -q '^BENCH FAIL' $$log; then \
+	      grep '^BENCH' $$log >&2; \
+	      echo "expansion-rate: $$name failed its long_list run (exit status $$status), see $$log" >&2; \
+	      failed=$$((failed + 1)); continue; fi; \
+	    rate=$$(sed -n -E 's/^FIGURE expansion_rate_long_list ([0-9]+\.[0-9]{3})$$/\1/p' $$log); \
+	    stalls=$$(sed -n -E 's/^NOTE stalls ($(RATE_STALLS))$$/\1/p' $$log); \
+	    if [ $$(grep -c '^FIGURE' $$log) -ne 1 ] || [ -z "$$rate" ]; then \
+	      echo "expansion-rate: $$name printed no single FIGURE expansion_rate_long_list line with a rate" >&2; \
+	      failed=$$((failed + 1)); continue; fi; \
+	    if [ $$(grep -c '^NOTE stalls' $$log) -ne 1 ] || [ -z "$$stalls" ]; then \
+	      echo "expansion-rate: $$name printed no single NOTE stalls line with the six causes" >&2; \
+	      failed=$$((failed + 1)); continue; fi; \
+	    printf 'expansion-rate: %-24s %s  %s\n' $$name $$rate "$$stalls"; \
+	    if [ -z "$$lowest" ] || awk "BEGIN { exit !($$rate < $$lowest) }"; then lowest=$$rate; lowest_case=$$name; fi; \
+	  done; \
+	  if [ $$failed -ne 0 ]; then \
+	    echo "expansion-rate: $$failed of $$count cases failed, no figure" >&2; exit 1; fi; \
+	  test $$count -gt 0 || { echo "expansion-rate: no cases" >&2; exit 1; }; \
+	  echo "FIGURE expansion_rate_long_list $$lowest"; \
+	  echo "expansion-rate: lowest rate $$lowest on $$lowest_case, $$count cases in $$(( $$(date +%s) - start )) s"
+
+# The first workload window lists 15 vertices a round, so its run must fail on the 300-vertex check alone and
+# withhold the figure, while the long_list case beside it still passes.
 expansion-rate-bad: $(RATE_BENCH)
 	@mkdir -p $(RATE_WORK)/bad_cases
-	@cp tests/cases/workload.hex $(RATE_WORK)/bad_cases/long_list.hex
-	@$(MAKE) --no-print-directory expansion-rate RATE_CASES=$(RATE_WORK)/bad_cases RATE_LOG=bad.log \
-	  > $(RATE_WORK)/bad_check.log 2>&1; status=$$?; \
+	@cp tests/cases/long_list.hex tests/cases/workload.hex $(RATE_WORK)/bad_cases/
+	@$(MAKE) --no-print-directory expansion-rate RATE_CASE_DIR=$(RATE_WORK)/bad_cases RATE_CASES="long_list workload" \
+	  RATE_STAGE=$(RATE_WORK)/bad_runs > $(RATE_WORK)/bad_check.log 2>&1; status=$$?; \
 	  cat $(RATE_WORK)/bad_check.log; \
+	  log=$(RATE_WORK)/bad_runs/workload/long_list.log; \
 	  if [ $$status -eq 0 ]; then echo "expansion-rate-bad: the check passed a case without a long list" >&2; exit 1; fi; \
-	  grep -q 'rate probe: no growth round listed 300 vertices' $(RATE_WORK)/bad.log \
-	    && grep -q '^BENCH FAIL 1 errors in long_list$$' $(RATE_WORK)/bad.log \
-	    && ! grep -q '^FIGURE' $(RATE_WORK)/bad.log \
+	  grep -q 'rate probe: no growth round listed 300 vertices' $$log \
+	    && grep -q '^BENCH FAIL 1 errors in long_list$$' $$log \
+	    && ! grep -q '^FIGURE' $$log \
+	    && grep -q -E '^expansion-rate: long_list +[0-9]+\.[0-9]{3} ' $(RATE_WORK)/bad_check.log \
+	    && grep -q '^expansion-rate: 1 of 2 cases failed, no figure$$' $(RATE_WORK)/bad_check.log \
+	    && ! grep -q '^FIGURE' $(RATE_WORK)/bad_check.log \
 	    || { echo "expansion-rate-bad: expected the 300-vertex check alone to fail" >&2; exit 1; }; \
 	  echo "expansion-rate-bad: short lists found as expected"

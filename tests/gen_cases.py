@@ -318,6 +318,44 @@ def long_list(directory):
     print(f"long_list: active vertices per round {steps}")
 
 
+# Pairs joined by one edge fill it in the first round and every cluster is then even, so that round lists both
+# defects of every pair at once and is the only growth round. Each window is drawn from its own seed.
+LONG_LIST_PAIRS = 173
+LONG_LIST_PAIR_SEEDS = {
+    "time_pair": (1211, 1212, 1213, 1214, 1215, 1216),
+    "column_pair": (1221, 1222, 1223),
+}
+
+
+def long_list_pairs(directory):
+    rounds = 12
+    starts = {
+        "time_pair": [(t, a, c) for t in range(0, rounds, 2) for a in range(model.ROWS)
+                      for c in range(model.COLUMNS)],
+        "column_pair": [(t, a, c) for t in range(rounds) for a in range(0, model.ROWS, 2)
+                        for c in range(model.COLUMNS)],
+    }
+    shapes = {"time_pair": shape_time_pair, "column_pair": shape_column_pair}
+    placement = {
+        "time_pair": "one site in rounds t and t + 1 with t even",
+        "column_pair": "sites (a, c) and (a + 1, c) of one round with a even",
+    }
+
+    for kind, seeds in LONG_LIST_PAIR_SEEDS.items():
+        for number, seed in enumerate(seeds, 1):
+            generator = random.Random(seed)
+            defects = set()
+            for start in generator.sample(starts[kind], LONG_LIST_PAIRS):
+                defects |= set(shapes[kind](*start))
+            window, result = window_from_defects(rounds, defects)
+            steps = [step for step, _, _ in result.per_round]
+            assert window.rounds_run == 1 and steps == [2 * LONG_LIST_PAIRS], (kind, seed, steps)
+            name = f"long_list_{kind}_{number}"
+            write(directory, f"{name}.hex", seed,
+                  f"{name}: R = {rounds}, {LONG_LIST_PAIRS} pairs of defects at {placement[kind]}, "
+                  f"{steps[0]} active vertices grow in the only round", [window])
+
+
 # MERGE BURST
 
 # Each window is drawn from its own seed. These seeds give merge phases in which a union is ready in U2 while the
@@ -418,6 +456,7 @@ def main():
     malformed(arguments.out)
     backlog(arguments.out)
     long_list(arguments.out)
+    long_list_pairs(arguments.out)
     merge_burst(arguments.out)
     workload(arguments.out)
     return 0
