@@ -806,8 +806,10 @@ signoff/pending lists every open miss with its figure. For the chip these matter
   and 100.4 ps at FF against 100 (runs/reports/top_clocks.txt, runs/reports/top_clocks_flat.txt). The
   ``core_clk`` partition pins meet their 245 ps budget (219.5 to 227.8 ps at SS). 12 of the strip's clock pins are
   over the 60 ps clock slew limit at TT, worst 93.5 ps at ``g_link[5].u_edge_link.out_data[15]``.
-- The expansion rate on a long list is 0.677 against one expansion a cycle, after three attempts
-  (runs/expansion-rate-1.rst, runs/expansion-rate-2.rst), and the bank read ports limit it now. On the workload the
+- The expansion rate on long lists is 0.618 against one expansion a cycle, the lowest over ten 346-vertex rounds of
+  three shapes (0.618 to 0.677, runs/expansion-rate-3.rst), after three attempts (runs/expansion-rate-1.rst,
+  runs/expansion-rate-2.rst). The bank read ports limit the lone-defect list, and squashed steps and the forwarding
+  window's room the lists of defect pairs. On the workload the
   engine averages 0.387 expansions a cycle and 380 cycles a window against at most 800.
 - Each engine's flag-clear toggle is reset only when ``core_rst_n`` is released after ``ring_rst_n`` (see Resets).
 - The reset simulation (``make reset-sim``) covers power-on reset only, on the RTL as Yosys elaborates it.

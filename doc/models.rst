@@ -64,6 +64,9 @@ backlog        12        eight slow windows that hold every enabled engine, then
                          wait with ``syn_ready`` low
 long_list      1         R = 12, 66 lone defects at least three edges apart and off the boundary edges,
                          so that 346 active vertices grow in round 3 (``make expansion-rate``)
+long_list_*    9         R = 12, 173 pairs at one site in rounds t and t + 1 (``time_pair``, six cases) or
+                         at sites (a, c) and (a + 1, c) (``column_pair``, three cases), one window each,
+                         whose only growth round has 346 active vertices (``make expansion-rate``)
 =============  ========  ==============================================================================
 
 The odd-R windows of ``dense`` leave list data at address ``3R`` of both list macros, where the two padding words

@@ -258,12 +258,21 @@ other         any other cycle, such as an empty intake
 
 The figure comes from ``make expansion-rate``, one of our own checks, and not from the sign-off bench, because a
 bench run may not reach inside the design. The target builds the testbench in Verilator with the probe of
-``tb/rate_probe.sv``, which watches the growth unit of engine 0, and runs the testbench's ``long_list`` test, which
-sends ``tests/cases/long_list.hex`` to engine 0 alone. The probe prints ``FIGURE expansion_rate_long_list`` and the
-causes as ``NOTE stalls`` for the round with the longest list. The check fails when the charged cycles do not add up
-to the cycles without an expansion, when the probe's expansions differ from the rise of ``EXPANSIONS`` or its rounds
-from the case's round count, and when no round lists at least 300 vertices. ``make expansion-rate-bad`` runs the
-same check with the first workload window in place of the long-list case, and it must fail on the list length.
+``tb/rate_probe.sv``, which watches the growth unit of engine 0, and runs the testbench's ``long_list`` test once for
+each long-list case, sending the case's window to engine 0 alone. The cases (``tests/cases/long_list*.hex``) are
+lists of several shapes, each a round of 346 vertices:
+
+- ``long_list``: 66 lone defects, whose third round lists 346 vertices.
+- ``long_list_time_pair_1`` to ``_6``: 173 pairs at one site in rounds t and t + 1 (t even), placed at random.
+- ``long_list_column_pair_1`` to ``_3``: 173 pairs at sites (a, c) and (a + 1, c) of one round (a even).
+
+Every cluster of a pair case is even after the first round, so that round is the only growth round. For each case
+the probe prints the rate and the causes (``NOTE stalls``) of the round with the longest list, and the target gives
+the lowest rate over the cases as ``FIGURE expansion_rate_long_list``. A case fails when the charged cycles do not
+add up to the cycles without an expansion, when the probe's expansions differ from the rise of ``EXPANSIONS`` or its
+rounds from the case's round count, and when no round lists at least 300 vertices. A missing, failed or unparsed case
+fails the target, which then gives no figure. ``make expansion-rate-bad`` adds the first workload window as a case,
+and the check must fail on that case's list length.
 
 The workload's figure (``FIGURE expansions_per_cycle``, ``EXPANSIONS`` over ``GROWTH_CYCLES``) divides by every
 cycle of every growth phase, so the fill and drain of lists of about ten vertices lower it. That figure is kept in

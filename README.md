@@ -39,7 +39,7 @@ and IR figure that touches an SRAM is an estimate.
 | top setup and hold, extracted, sign-off (partitions as their views) | 0 or better | setup +8.5 ps at SS, hold +0.5 ps at FF, both modes | runs/reports/top_signoff.txt |
 | flat setup and hold, extracted, both levels | met at SS and FF | func: setup +3.5 ps at SS, hold +10.2 ps at SS and +0.5 ps at FF; shift: setup +401.2 ps at SS, hold +13.9 ps at SS, **missed** at FF by 1.2 ps on one port path (`edge_ready` to `u_edge_port.skid_valid`) | runs/reports/flat_timing_*.txt |
 | mean cycles per window, 2% workload | at most 800 | 380 | bench run workload |
-| expansions per growth cycle | 1 | 0.677 on a 346-vertex round (`make expansion-rate`); 0.387 on the workload, whose lists of about ten vertices spend most cycles in fill and drain | runs/expansion-rate-2.rst |
+| expansions per growth cycle | 1 | 0.618, the lowest over ten 346-vertex rounds of three shapes (0.618 to 0.677, `make expansion-rate`); 0.387 on the workload, whose lists of about ten vertices spend most cycles in fill and drain | runs/expansion-rate-3.rst |
 | cells per partition (estimate) | about 24,000 | 34,630 after synthesis, 38,762 placed and routed; the planned size by unit is in doc/plan.rst | runs/signoff.csv |
 | cells at the top (estimate) | about 15,000 | 28,092 after routing, 14,394 after synthesis; repair adds the buffers for the long link and ring wires (1,365 at global route) | runs/reports/top_targets.txt |
 | SRAMs | 80 | 80 (10 per engine) | |
@@ -118,8 +118,9 @@ Open (signoff/pending lists every miss with its figure, cause and attempts):
 - doc/integration.rst (apart from its known limits) and doc/clock_plan.rst still give the figures of
   runs/clean-signoff-1.rst (latencies per partition, port timing, correlation), each naming that run, while the
   excerpts in runs/reports/ now hold the release build's. They are yet to be brought to the release build.
-- The expansion rate is 0.677 on the long list against one, after three attempts (runs/expansion-rate-1.rst,
-  runs/expansion-rate-2.rst); the bank read ports limit it now.
+- The expansion rate is 0.618 against one, the lowest over ten long lists of three shapes (runs/expansion-rate-3.rst;
+  0.677 on the lone-defect list), after three attempts (runs/expansion-rate-1.rst, runs/expansion-rate-2.rst). The bank
+  read ports limit the lone-defect list, and squashed steps and the forwarding window's room the lists of defect pairs.
 - Each engine's flag-clear toggle is reset only when `core_rst_n` is released after `ring_rst_n` (doc/interface.rst,
   Resets); with the other order a four-state simulation keeps the flags unknown after their first error.
 - The reset simulation runs on the RTL as Yosys elaborates it, because Icarus 13 cannot parse the RTL's unpacked
