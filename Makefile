@@ -18,8 +18,8 @@ bench:
 	signoff run signoff/ufd_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_engine
 
 # CONTINUOUS INTEGRATION
-ci: check-bank-map check-model bench reset-sim expansion-rate ir-sum-bad ci-flow early check-floorplan
-	@echo "ci: 9 passed, 0 failed"
+ci: check-bank-map check-model bench reset-sim expansion-rate crossing-sim ir-sum-bad ci-flow early check-floorplan
+	@echo "ci: 10 passed, 0 failed"
 
 early: ci-flow synth-rtl-warta_ufd
 	signoff run signoff/ufd_engine.toml --early build/ufd_engine/3_place_gp.odb --out build/signoff/early_engine
@@ -114,6 +114,7 @@ include model/model.mk
 -include flow/flow.mk
 -include flow/reports.mk
 -include tb/checks.mk
+include tb/crossing.mk
 
 clean:
 	rm -rf build/*

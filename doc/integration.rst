@@ -704,11 +704,11 @@ low, and the reset asserts and releases two rising edges after the pin changes. 
 ``core_clk`` cycles and one ``ring_clk`` cycle. A pin must stay low for at least 4 cycles of its clock.
 
 The two domains are independent in function, and either can be reset alone (doc/interface.rst gives what each
-reset does). At power-on both pins are low while both clocks run. We release ``ring_rst_n`` first and
-``core_rst_n`` at least 4 ``ring_clk`` cycles later. Each engine's flag-clear toggle (CONTROL) is reset by the
-core reset as its ring domain sees it, so with the other order it is never reset. In silicon that costs at most
-one clear of flags that are still clear, but a four-state simulation keeps the toggle unknown, and an engine's
-header and overflow flags then read X after their first error.
+reset does). At power-on both pins are low while both clocks run, and they can be released in either order.
+Each engine's flag-clear toggle (CONTROL) is reset by the core reset as its ring domain sees it, so ``core_rst_n``
+must stay low for at least 4 ``ring_clk`` cycles. After a shorter core reset the toggle is never reset. In silicon
+that costs at most one clear of flags that are still clear, but a four-state simulation keeps the toggle unknown,
+and an engine's header and overflow flags then read X after their first error.
 
 After the release:
 
@@ -811,7 +811,7 @@ signoff/pending lists every open miss with its figure. For the chip these matter
   runs/expansion-rate-2.rst). The bank read ports limit the lone-defect list, and squashed steps and the forwarding
   window's room the lists of defect pairs. On the workload the
   engine averages 0.387 expansions a cycle and 380 cycles a window against at most 800.
-- Each engine's flag-clear toggle is reset only when ``core_rst_n`` is released after ``ring_rst_n`` (see Resets).
+- Each engine's flag-clear toggle is reset only by a core reset at least 4 ``ring_clk`` cycles long (see Resets).
 - The reset simulation (``make reset-sim``) covers power-on reset only, on the RTL as Yosys elaborates it.
 - Mutant survivors of the top's sign-off run on the current RTL (1, 4, 16, 92 and 100, in runs/top-route-6.rst and
   again in runs/clean-signoff-1.rst and runs/clean-signoff-2.rst) are not yet argued.

@@ -276,11 +276,11 @@ the core domain and keep their values, and a ring reset never clears the flags.
 Both resets
 ^^^^^^^^^^^
 
-At power-on and after a scan shift both domains are reset. Their order is free in function, but each engine's
-flag-clear toggle is reset by the core reset as the ring domain sees it, so ``ring_rst_n`` is released first and
-``core_rst_n`` at least 4 ring cycles later. Otherwise the toggle starts at an arbitrary value, which can clear the
-flags once within 3 core cycles of the core reset's end, while they are still clear, and which a four-state
-simulation keeps unknown, so that the flags read X after their first error.
+At power-on and after a scan shift both domains are reset, in either order. Each engine's flag-clear toggle is
+reset by the core reset as the ring domain sees it, so ``core_rst_n`` is held low for at least 4 ring cycles while
+``ring_clk`` runs. After a shorter core reset the toggle starts at an arbitrary value, which can clear the flags once
+within 3 core cycles of the core reset's end, while they are still clear, and which a four-state simulation keeps
+unknown, so that the flags read X after their first error.
 
 First transfer after a reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -69,16 +69,18 @@ module ufd_ring_master
   end
 
   // CROSSINGS INTO THE RING DOMAIN
+  // These flops only copy core-domain state, so the ring reset leaves them running: a read served on the first
+  // ring cycle after a ring reset alone shows the kept status and counts.
   ufd_sync #(.WIDTH(ENGINES + 1)) u_status_sync (
     .clk (ring_clk),
-    .rst (ring_rst),
+    .rst (1'b0),
     .d   ({core_rst, holding}),
     .q   (status_ring)
   );
 
   ufd_sync #(.WIDTH(32)) u_count_sync (
     .clk (ring_clk),
-    .rst (ring_rst),
+    .rst (1'b0),
     .d   ({windows_out_gray, windows_in_gray}),
     .q   (windows_gray_ring)
   );
@@ -110,8 +112,11 @@ module ufd_ring_master
         writable = 1'b1;
       end
       4'd2: read_data = {7'd0, status_ring};
-      4'd3: read_data = gray_to_binary(windows_gray_ring[0]);
-      4'd4: read_data = gray_to_binary(windows_gray_ring[1]);
+      // A core reset clears every Gray bit of a counter in one core cycle, so the crossing may show a mixture for
+      // a ring cycle. The reset bit leaves the core domain one core cycle before the counters clear and stays set
+      // through the reset, so a counter reads as zero while the ring side sees it.
+      4'd3: read_data = status_ring[ENGINES] ? '0 : gray_to_binary(windows_gray_ring[0]);
+      4'd4: read_data = status_ring[ENGINES] ? '0 : gray_to_binary(windows_gray_ring[1]);
       4'd5: begin
         read_data = scratch;
         writable = 1'b1;

@@ -121,9 +121,11 @@ module ufd_ring_slice
   end
 
   // CROSSINGS INTO THE RING DOMAIN
+  // These flops only copy core-domain state, so the ring reset leaves them running: a read served on the first
+  // ring cycle after a ring reset alone shows the kept flags and counts.
   ufd_sync #(.WIDTH(4)) u_status_sync (
     .clk (ring_clk),
-    .rst (ring_rst),
+    .rst (1'b0),
     .d   ({rst, overflow_flag, header_flag, busy}),
     .q   (status_ring)
   );
@@ -132,7 +134,7 @@ module ufd_ring_slice
 
   ufd_sync #(.WIDTH(COUNTERS * 16)) u_count_sync (
     .clk (ring_clk),
-    .rst (ring_rst),
+    .rst (1'b0),
     .d   (count_gray),
     .q   (count_gray_ring)
   );
@@ -154,7 +156,10 @@ module ufd_ring_slice
   );
 
   // REGISTERS
-  assign counter_gray = count_gray_ring[2'(access_register - 4'd2)];
+  // A core reset clears every Gray bit of a counter in one core cycle, so the crossing may show a mixture for a ring
+  // cycle. The reset bit leaves the core domain one core cycle before the counters clear and stays set through the
+  // reset, so a counter reads as zero while the ring side sees it.
+  assign counter_gray = core_in_reset ? '0 : count_gray_ring[2'(access_register - 4'd2)];
 
   always_comb begin
     read_data = '0;
@@ -189,11 +194,12 @@ module ufd_ring_slice
   end
 
   // The clear toggle follows the core domain's reset, not the ring's, so that a ring reset alone does not look
-  // like a clear to the core domain and leaves its flags set.
+  // like a clear to the core domain and leaves its flags set. It holds during a ring reset, in which an access is
+  // lost without effect.
   always_ff @(posedge ring_clk) begin
     if (core_in_reset) begin
       clear_toggle <= 1'b0;
-    end else if (access_valid && access_write && access_register == 4'd7 && access_data[0]) begin
+    end else if (!ring_rst && access_valid && access_write && access_register == 4'd7 && access_data[0]) begin
       clear_toggle <= !clear_toggle;
     end
   end

@@ -74,4 +74,4 @@ reason = "bits 127 to 125 of a syndrome beat are ignored by the interface"
 [[crossing]]
 scheme = "synchroniser"
 from = ["busy", "core_rst_n_q", "u_ring_slice.header_flag", "u_ring_slice.overflow_flag", "u_ring_slice.clear_toggle", "u_ring_slice.g_counter[*].gray", "u_ring_slice.g_counter[*].count"]
-reason = "status levels and the clear toggle cross through ufd_sync; the counters cross in Gray code, and synthesis shares the Gray code's top bit with the binary count's"
+reason = "status levels and the clear toggle cross through ufd_sync; the counters cross in Gray code, and synthesis shares the Gray code's top bit with the binary count's; a core reset clears every Gray bit of a counter on one edge, one core cycle (1.111 ns) after the reset bit (core_rst_n_q) leaves beside them, and the ring side reads a counter as zero while it sees that bit; with each bit's wire bounded to 1.0 ns by set_max_delay, a ring edge that samples a cleared Gray bit has the reset bit settled at its first stage, within 111 ps less the clock skew between the reset flop and the counter flops, so a read returns the kept count or zero (make crossing-sim)"

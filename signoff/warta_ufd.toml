@@ -72,4 +72,4 @@ reason = "each raw reset pin is sampled only by the first flop of its ufd_reset_
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst", "holding", "dispatch_mask", "u_collect.windows_out_gray", "u_collect.windows_out[15]", "u_dispatch.windows_in_gray", "u_dispatch.windows_in[15]"]
-reason = "status levels and the dispatch mask cross bit by bit through ufd_sync; the window counters cross in Gray code, and synthesis shares the Gray code's top bit with the binary count's"
+reason = "status levels and the dispatch mask cross bit by bit through ufd_sync; the window counters cross in Gray code, and synthesis shares the Gray code's top bit with the binary count's; a core reset clears every Gray bit of a counter on one edge, one core cycle (1.111 ns) after the reset bit (core_rst) leaves beside them, and the ring side reads a counter as zero while it sees that bit; with each bit's wire bounded to 1.0 ns by set_max_delay, a ring edge that samples a cleared Gray bit has the reset bit settled at its first stage, within 111 ps less the clock skew between the reset flop and the counter flops, so a read returns the kept count or zero (make crossing-sim)"

@@ -611,7 +611,7 @@ module warta_ufd_tb;
   bit ring_hold = 0;
   ring_word ring_send_queue [$];
   ring_word ring_flight [$];
-  ring_word ring_probe;
+  ring_word ring_probes [$];            // back to back from the third edge after the ring reset pin rises
 
   function automatic int engine_hop(int engine);
     int hops [ENGINES] = '{1, 2, 3, 4, 8, 7, 6, 5};
@@ -770,9 +770,8 @@ module warta_ufd_tb;
 
     // ring input
     item = null;
-    if (ring_probe != null && !ring_pin_low && cycle == ring_release + 2) begin
-      item = ring_probe;
-      ring_probe = null;
+    if (ring_probes.size() != 0 && !ring_pin_low && cycle >= ring_release + 2) begin
+      item = ring_probes.pop_front();
     end else if (ring_send_queue.size() != 0 && !ring_hold) begin
       item = ring_send_queue.pop_front();
     end
@@ -1581,6 +1580,10 @@ module warta_ufd_tb;
     window_send next;
     logic [31:0] words [$];
     longint released;
+    ring_word items [$];
+    logic [15:0] kept [$];
+    logic [15:0] value;
+    int number;
 
     load_cases("dense");
     dense = loaded;
@@ -1665,6 +1668,109 @@ module warta_ufd_tb;
     core_reset_release();
     wait_accepted(next);
     check_counters("after resets with maps held and during the clear");
+
+    // counter reads back to back across the fall of the pin, each the kept count or zero
+    kept.delete();
+    kept.push_back(16'(windows_accepted));
+    kept.push_back(16'(maps_sent));
+    kept.push_back(base_windows[0]);
+    kept.push_back(base_rounds[0]);
+    kept.push_back(base_expansions[0]);
+    kept.push_back(base_growth[0]);
+    items.delete();
+    for (int k = 0; k < 18; k++) begin
+      number = k % 6 < 2 ? TOP_WINDOWS_IN_REG + k % 6 : ENGINE_WINDOWS_REG + k % 6 - 2;
+      items.push_back(ring_issue(ring_request(0, k % 6 < 2 ? 0 : engine_hop(0), number, 16'd0)));
+    end
+    while (!items[5].sent) @(posedge ring_clk);
+    core_reset_assert();
+    foreach (items[k]) begin
+      ring_wait(items[k]);
+      value = items[k].response[15:0];
+      if (value != kept[k % 6] && value != 0)
+        fail($sformatf("counter read %h across the core reset returned %0d, kept %0d", items[k].word, value, kept[k % 6]));
+    end
+    if (items[0].response[15:0] != kept[0] || items[17].response[15:0] != 0)
+      fail($sformatf("counter reads across the core reset began at %0d and ended at %0d, expected %0d and 0",
+                     items[0].response[15:0], items[17].response[15:0], kept[0]));
+    repeat (6) @(posedge core_clk);
+    core_reset_release();
+    wait_ready();
+  endtask
+
+  // Each trial resets the ring and sends three reads back to back from the third edge after the pin rises, so that
+  // every word is read on that edge once.
+  task automatic ring_reset_kept_reads();
+    logic [31:0] words [$];
+    logic [15:0] kept [$];
+    ring_word probes [$];
+    ring_word item;
+    logic [31:0] word;
+    int count;
+
+    words.push_back(ring_request(0, engine_hop(0), ENGINE_STATUS_REG, 16'd0));
+    for (int r = ENGINE_WINDOWS_REG; r <= ENGINE_GROWTH_REG; r++) words.push_back(ring_request(0, engine_hop(0), r, 16'd0));
+    words.push_back(ring_request(0, 0, TOP_WINDOWS_IN_REG, 16'd0));
+    words.push_back(ring_request(0, 0, TOP_WINDOWS_OUT_REG, 16'd0));
+    words.push_back(ring_request(0, engine_hop(1), ENGINE_WINDOWS_REG, 16'd0));
+    words.push_back(ring_request(0, engine_hop(4), ENGINE_STATUS_REG, 16'd0));
+    ring_burst(words);
+    kept = burst_values;
+    if (kept[0] != 16'h0002) fail($sformatf("engine 0 STATUS is %h before the ring resets, expected 0002", kept[0]));
+    for (int k = 1; k < 7; k++)
+      if (kept[k] == 0) fail($sformatf("ring word %h reads zero before the ring resets", words[k]));
+
+    count = words.size();
+    for (int k = 0; k < count; k++) begin
+      ring_reset_assert();
+      repeat (6) @(posedge ring_clk);
+      probes.delete();
+      for (int j = 0; j < 3; j++) begin
+        item = new(words[(k + j) % count]);
+        probes.push_back(item);
+        ring_probes.push_back(item);
+      end
+      ring_reset_release();
+      foreach (probes[j]) begin
+        ring_wait(probes[j]);
+        word = probes[j].word;
+        if (probes[j].lost)
+          fail($sformatf("read of hop %0d register %0d on edge %0d after the ring reset got no response",
+                         word[29:26], word[25:22], 3 + j));
+        else if (probes[j].response[15:0] != kept[(k + j) % count])
+          fail($sformatf("read of hop %0d register %0d on edge %0d after the ring reset returned %h, kept %h",
+                         word[29:26], word[25:22], 3 + j, probes[j].response[15:0], kept[(k + j) % count]));
+      end
+    end
+  endtask
+
+  // CONTROL writes to hops 8 down to 2 on consecutive edges, the pin falling after the hop 3 write, so that every
+  // write reaches its engine on the fourth edge after the pin falls, in the engine's first cycle of ring reset.
+  task automatic ring_reset_lost_writes();
+    ring_word writes [$];
+
+    read_statuses();
+    for (int e = 1; e < ENGINES; e++)
+      if (engine_status[e] != 16'h0002)
+        fail($sformatf("engine %0d STATUS is %h before the ring reset, expected 0002", e, engine_status[e]));
+
+    for (int hop = 8; hop >= 2; hop--) writes.push_back(ring_issue(ring_request(1, hop, ENGINE_CONTROL_REG, 16'h0001)));
+    while (!writes[5].sent) @(posedge ring_clk);
+    ring_reset_assert();
+    repeat (6) @(posedge ring_clk);
+    ring_reset_release();
+    foreach (writes[i]) begin
+      ring_wait(writes[i]);
+      if (!writes[i].lost) fail($sformatf("CONTROL write %h got a response through the ring reset", writes[i].word));
+    end
+
+    repeat (8) @(posedge core_clk);
+    settle();
+    read_statuses();
+    for (int e = 1; e < ENGINES; e++)
+      if (engine_status[e] != 16'h0002)
+        fail($sformatf("engine %0d (hop %0d) STATUS is %h after a CONTROL write in its first cycle of ring reset, expected 0002",
+                       e, engine_hop(e), engine_status[e]));
   endtask
 
   task automatic test_ring_reset();
@@ -1674,6 +1780,7 @@ module warta_ufd_tb;
     logic [15:0] value;
     logic [15:0] held_before [ENGINES];
     int flagged;
+    int clean;
 
     load_cases("workload");
     workload = loaded;
@@ -1681,11 +1788,25 @@ module warta_ufd_tb;
     malformed = loaded;
     start_run();
 
-    // a core flag that the ring reset must leave alone
+    // core flags and counters that the ring reset must leave alone
     flagged = -1;
-    foreach (malformed[i]) if (flagged < 0 && malformed[i].header_error) flagged = i;
-    if (flagged < 0) fail("malformed cases hold no header error");
-    else send_steered(malformed[flagged], 0);
+    clean = -1;
+    foreach (malformed[i]) begin
+      if (flagged < 0 && malformed[i].field == 0) flagged = i;
+      if (clean < 0 && !malformed[i].header_error && malformed[i].expected_rounds != 0) clean = i;
+    end
+    if (flagged < 0 || clean < 0) begin
+      fail("malformed cases hold no window with round count 0 or none without a header error");
+    end else begin
+      // one window for each engine in dispatch order, all engines free
+      for (int e = 0; e < ENGINES; e++) void'(queue_window(malformed[flagged], e));
+      wait_idle();
+      for (int e = 0; e < ENGINES; e++) void'(queue_window(malformed[clean], e));
+      wait_idle();
+    end
+    settle();
+    ring_reset_kept_reads();
+    ring_reset_lost_writes();
 
     set_mask(16'h000f);
     scratch_round(16'h5aa5);
@@ -1709,7 +1830,7 @@ module warta_ufd_tb;
     ring_reset_assert();
     repeat (6) @(posedge ring_clk);
     probe = new(ring_request(0, engine_hop(4), ENGINE_SCRATCH_REG, 16'd0));
-    ring_probe = probe;
+    ring_probes.push_back(probe);
     ring_reset_release();
     ring_wait(probe);
     if (probe.lost) fail("a ring word sent in the first cycle after the ring reset got no response");
@@ -1795,7 +1916,7 @@ module warta_ufd_tb;
     ring_reset_assert();
     repeat (5) @(posedge ring_clk);
     probe = new(ring_request(0, engine_hop(7), ENGINE_ID_REG, 16'd0));
-    ring_probe = probe;
+    ring_probes.push_back(probe);
     ring_reset_release();
     repeat (3) @(posedge ring_clk);
     core_reset_release();
@@ -1826,6 +1947,81 @@ module warta_ufd_tb;
     start_run();
     queue_windows(extra);
     check_counters("after merge bursts");
+  endtask
+
+  // CROSSING SWEEP
+
+  // Run apart from the sign-off bench, with the synchronizer model of tb/crossing that gives every input bit its
+  // own wire delay. Each trial places a rising edge of core_clk at a new offset from a ring edge, 0.1 ns further
+  // on, then drops core_rst_n there while a counter is read on every ring edge around the reset.
+  task automatic test_crossing_reset();
+    window_case quick;
+    ring_word items [$];
+    logic [15:0] value;
+    real core_period;
+    real saved_half;
+    real offset;
+    real target;
+    real shift;
+    int trials;
+    int hop;
+    int number;
+
+    load_cases("empty");
+    quick = loaded[0];
+    foreach (loaded[i]) if (loaded[i].beats_in + loaded[i].beats_out < quick.beats_in + quick.beats_out) quick = loaded[i];
+    if (!$value$plusargs("trials=%d", trials)) trials = 100;
+    start_run();
+    set_mask(16'h0001);
+    @(posedge core_clk);
+    offset = $realtime;
+    @(posedge core_clk);
+    core_period = $realtime - offset;
+    saved_half = core_half;
+
+    for (int trial = 0; trial < trials; trial++) begin
+      // five maps from engine 0, Gray 0111 in every counter read
+      for (int i = 0; i < 5; i++) void'(queue_window(quick, 0));
+      wait_idle();
+      settle();
+
+      // ten reads from three edges before the offset edge
+      hop = trial % 3 == 0 ? engine_hop(0) : 0;
+      number = trial % 3 == 0 ? ENGINE_WINDOWS_REG : trial % 3 == 1 ? TOP_WINDOWS_IN_REG : TOP_WINDOWS_OUT_REG;
+      @(posedge ring_clk);
+      items.delete();
+      for (int k = 0; k < 10; k++) items.push_back(ring_issue(ring_request(0, hop, number, 16'd0)));
+      repeat (3) @(posedge ring_clk);
+
+      // The low phase after the next core_clk edge is stretched, so that the core edges fall on the target. The
+      // new half period is set between edges to avoid a race with the clock process.
+      offset = 0.1 * (trial % 100);
+      target = $realtime + 2 * ring_half + offset;
+      @(posedge core_clk);
+      shift = target - $realtime;
+      shift = shift - core_period * $floor(shift / core_period);
+      #(0.2);
+      core_half = saved_half + shift;
+      @(negedge core_clk);
+      #(0.1);
+      core_half = saved_half;
+      while ($realtime < target - 0.05) @(posedge core_clk);
+      core_reset_assert();
+
+      foreach (items[k]) begin
+        ring_wait(items[k]);
+        value = items[k].response[15:0];
+        if (value != 16'd5 && value != 16'd0)
+          fail($sformatf("trial %0d, core reset %0.1f ns after a ring edge: hop %0d register %0d read %0d in word %0d of 10, expected 5 or 0",
+                         trial, offset, hop, number, value, k));
+      end
+      if (items[0].response[15:0] != 16'd5 || items[9].response[15:0] != 16'd0)
+        fail($sformatf("trial %0d: reads began at %0d and ended at %0d, expected 5 and 0", trial,
+                       items[0].response[15:0], items[9].response[15:0]));
+      repeat (6) @(posedge core_clk);
+      core_reset_release();
+    end
+    note($sformatf("crossing sweep: %0d core resets from 0.0 to %0.1f ns after a ring edge", trials, 0.1 * ((trials - 1) % 100)));
   endtask
 
   // WATCHDOG
@@ -1967,6 +2163,14 @@ module warta_ufd_tb;
     end
   end
 
+  initial begin : run_crossing_reset
+    wait (test_go);
+    if (test_name == "crossing_reset") begin
+      test_crossing_reset();
+      test_done = 1;
+    end
+  end
+
   initial begin : main
     real period;
     int seed;
@@ -1982,7 +2186,7 @@ module warta_ufd_tb;
     note($sformatf("test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns", test_name, seed, 2 * core_half, 2 * ring_half));
 
     // one process per test keeps each expansion separate
-    if (!(test_name == "workload" || test_name == "backpressure" || test_name == "empty" || test_name == "dense" || test_name == "full" || test_name == "adjacent" || test_name == "formats" || test_name == "out_of_order" || test_name == "ring" || test_name == "core_reset" || test_name == "ring_reset" || test_name == "scan_reset" || test_name == "merge_burst" || test_name == "long_list")) begin
+    if (!(test_name == "workload" || test_name == "backpressure" || test_name == "empty" || test_name == "dense" || test_name == "full" || test_name == "adjacent" || test_name == "formats" || test_name == "out_of_order" || test_name == "ring" || test_name == "core_reset" || test_name == "ring_reset" || test_name == "scan_reset" || test_name == "merge_burst" || test_name == "long_list" || test_name == "crossing_reset")) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -121,8 +121,8 @@ Open (signoff/pending lists every miss with its figure, cause and attempts):
 - The expansion rate is 0.618 against one, the lowest over ten long lists of three shapes (runs/expansion-rate-3.rst;
   0.677 on the lone-defect list), after three attempts (runs/expansion-rate-1.rst, runs/expansion-rate-2.rst). The bank
   read ports limit the lone-defect list, and squashed steps and the forwarding window's room the lists of defect pairs.
-- Each engine's flag-clear toggle is reset only when `core_rst_n` is released after `ring_rst_n` (doc/interface.rst,
-  Resets); with the other order a four-state simulation keeps the flags unknown after their first error.
+- Each engine's flag-clear toggle is reset only by a core reset at least 4 `ring_clk` cycles long (doc/interface.rst,
+  Resets); after a shorter one a four-state simulation keeps the flags unknown after their first error.
 - The reset simulation runs on the RTL as Yosys elaborates it, because Icarus 13 cannot parse the RTL's unpacked
   array parameters, enum casts and some packed-array selects; it covers power-on reset only.
 - The top's gate-level run simulates the engines from their RTL, because the partition has no gate-level model in
@@ -154,7 +154,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command: bank-map proof, model and case checks, bench with coverage and mutants on both levels, reset simulation, the long-list expansion rate, the IR sum's failure on bad reports, engine flow through global placement with its constraint checks, early sign-off of both levels, floorplan and scan check and its failure on broken settings |
+| `.ci/run` (runs `make ci`) | the test command: bank-map proof, model and case checks, bench with coverage and mutants on both levels, reset simulation, the long-list expansion rate, the crossing simulation, the IR sum's failure on bad reports, engine flow through global placement with its constraint checks, early sign-off of both levels, floorplan and scan check and its failure on broken settings |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make gds-ufd_engine`, `make gds-warta_ufd` | the flow to GDS; each stage keeps a database in build/LEVEL/ and is redone only when its inputs change |
 | `make signoff` | every level rebuilt to GDS, then `signoff run` on both levels and the own scripts, `SIGNOFF_JOBS` (4) steps at a time, with each step's exit status in build/signoff_status/ (about five hours at `THREADS=14`, runs/clean-signoff-2.rst) |
@@ -166,6 +166,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make targets-LEVEL`, `make clocks-LEVEL`, `make clocks-flat`, `make flat-timing` | own target, clock and flat timing reports |
 | `scripts/clock_groups.tcl` (usage in its header) | the top's `core_clk` registers by gate or tap, the partition pins, and the path to a group's latest register, on clock-only or all-net global routes or a SPEF; a report for reading the tree, with no verdict (runs/top-route-9.rst) |
 | `make expansion-rate`, `make ir-sum` | the long-list expansion rate on engine 0, and the sum of both levels' worst IR drop per rail |
+| `make crossing-sim` | the testbench with a wire delay on each synchronizer input bit, sweeping a core reset across the ring clock's period while counters are read |
 | `make model` | both Murphi models and their broken variants (outside CI, a few minutes) |
 
 `build/` holds every result and can be a link to a cache folder. Every result is rebuilt from the committed files.
