@@ -11,7 +11,7 @@ set failed 0
 set partition_insertion {core_clk 350 ring_clk 150}
 set top_insertion {core_clk 245 ring_clk 445}  ;# clock port to each partition clock pin
 set flat_insertion 595
-set skew_limit 80                         ;# registers of one level
+set skew_limit 80                         ;# every clock sink of one level, flops and SRAM clock pins
 set crossing_skew_limit 100
 set sram_lead_range {-35 60}              ;# SRAM pin mean ahead of the register mean; the flow aims within -15 to 60
 
@@ -185,9 +185,12 @@ if {$scope ne "flat"} {
 
     measure skew_$clock {
       set registers [arrivals register $clock]
+      set srams [arrivals sram $clock]
       if {![llength $registers]} { error "no register on $clock" }
-      set skew [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
-      verdict [expr {$skew <= $skew_limit}] skew_$clock [ps $skew] $skew_limit "over [llength $registers] registers"
+      set all [concat $registers $srams]
+      set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+      verdict [expr {$skew <= $skew_limit}] skew_$clock [ps $skew] $skew_limit \
+        "over [llength $registers] registers and [llength $srams] SRAM clock pins"
     }
 
     if {!$is_top && [llength [arrivals sram $clock]]} {

@@ -195,6 +195,7 @@ proc hang_taps {clock taps registers} {
     }
     dict set wanted $name [expr {$register_mean - $lead - $delay}]
   }
+  set best {}
   for {set round 0} {$round < 5} {incr round} {
     # Sources are timed again every round, since moving taps changes their loads. A tap's own net is no source.
     set sources {}
@@ -220,12 +221,33 @@ proc hang_taps {clock taps registers} {
       set error [expr {$sink_arrival - ($register_mean - $lead)}]
       dict set wanted $name [expr {[dict get $wanted $name] - $error}]
       set worst [expr {max($worst, abs($error))}]
-      if {$round == 4} {
-        puts [format "clock tap %s: input %.1f, sinks %.1f, error %.1f ps" $name [iterm_arrival $input] $sink_arrival $error]
+      if {![dict exists $best $name] || abs($error) < [lindex [dict get $best $name] 1]} {
+        dict set best $name [list [$input getNet] [expr {abs($error)}]]
       }
     }
     puts [format "clock taps %s round %d: register mean %.1f, worst tap error %.1f ps" $clock $round $register_mean $worst]
   }
+
+  # A tap can swing between two sources from round to round, so each ends on the source of its smallest error.
+  dict for {name tap} $taps {
+    lassign $tap input sinks lead
+    set net [lindex [dict get $best $name] 0]
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+    }
+  }
+  estimate_parasitics -placement
+  set register_mean [mean [lmap pin $registers {get_property $pin arrival_max_rise}]]
+  set worst 0.0
+  dict for {name tap} $taps {
+    lassign $tap input sinks lead
+    set sink_arrival [mean [lmap pin $sinks {iterm_arrival $pin}]]
+    set error [expr {$sink_arrival - ($register_mean - $lead)}]
+    set worst [expr {max($worst, abs($error))}]
+    puts [format "clock tap %s: input %.1f, sinks %.1f, error %.1f ps" $name [iterm_arrival $input] $sink_arrival $error]
+  }
+  puts [format "clock taps %s best rounds: register mean %.1f, worst tap error %.1f ps" $clock $register_mean $worst]
 }
 
 # Clock gates whose CLK pin hangs on the clock's own tree, not below another gate

@@ -11,7 +11,7 @@ set gate_master_large ICGx4_ASAP7_75t_SL
 set macro_clock_pin_names {rclk wclk clk}
 set macro_clock_buffer BUFx4_ASAP7_75t_SL
 set macro_lead_start 20                   ;# SRAM clock pins ahead of the register mean, ps
-set macro_lead_range {-15 60}
+set macro_lead_range {-15 35}
 set macro_lead_rounds 2
 
 # CLOCK GATES
@@ -91,12 +91,20 @@ dict for {name pins} $macro_clock_pins {
   incr index
 }
 
+# A tap starts on its SRAM's clock pins, inside the macro, and legalising it later moved it up to 34 um, with its
+# delay. It is legalised before it is hung, so that the lead is set from where it stays.
+detailed_placement -max_displacement {30 50}
+estimate_parasitics -placement
+
 # SRAM CLOCK LEAD
 # An earlier SRAM clock takes from the setup slack into the SRAM what it gives to the paths out of it, so each
 # SRAM's lead moves by half the difference of the two slacks until both sides have the same margin.
 # A later SRAM clock also takes from the hold slack into the SRAM, so the lead never falls below what keeps it.
 # The banks would take a negative lead of over 100 ps, but the SRAM pins then set the partition's insertion delay,
 # so the lead stays at or above -15 ps, which keeps them inside the partition's and the flat insertion budgets.
+# The skew limit of 80 ps counts SRAM pins with the flops. The routed registers spread 62 ps about their mean (-27 to
+# +35 ps), so an SRAM pin must lie between 53 ps after and 45 ps before that mean, and the lead stays at or below
+# 35 ps. Routing has made the SRAM pins up to 20 ps later than aimed, which the lower end's 38 ps absorbs.
 lassign $macro_lead_range lead_low lead_high
 for {set round 0} {$round <= $macro_lead_rounds} {incr round} {
   hang_taps core_clk $taps [lindex [register_clock_pins core_clk] 0]
