@@ -377,6 +377,79 @@ for {set batch 1} {$batch <= 20} {incr batch} {
 set hold_swaps [expr {[llength $swaps] - $setup_swaps}]
 incr undone $hold_undone
 
+# SLEW SWAPS
+# Repair on the global routes meets the slew limit on estimated wires, and extraction can leave a net a few percent
+# over. Each round gives the driver of every net over the target the next faster flavour, which sharpens its edge
+# on the same wire. A swap that takes the driver's hold slack below the margin (or below what it was) is undone.
+# The target keeps 5% from the limit for the difference between this extraction and sign-off's.
+proc slew_violators {target} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $target} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set sta_inst [$driver instance]
+      dict set drivers [get_full_name $sta_inst] [list $sta_inst $slew]
+    }
+  }
+  return $drivers
+}
+
+set slew_limit 320.0                      ;# ps, the cells' max_transition
+set slew_target [expr {0.95 * $slew_limit}]
+set slew_undone 0
+set slew_start [llength $swaps]
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers [slew_violators $slew_target]
+  if {![dict size $drivers]} break
+  set picks {}
+  dict for {name entry} $drivers {
+    lassign $entry sta_inst slew
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {[dict exists $frozen $name] || ![swappable $inst $sta_inst]} continue
+    set master [faster_master [$inst getMaster]]
+    if {$master eq ""} continue
+    if {[string match *_SL [$master getName]]
+        && ($slvt_area + [master_area $master]) / $cell_area > $slvt_limit} continue
+    dict set picks $name [list $inst $sta_inst [$inst getMaster] $master [instance_slacks $sta_inst]]
+    slvt_change [$inst getMaster] $master
+  }
+  if {![dict size $picks]} break
+
+  dict for {name pick} $picks {
+    lassign $pick inst sta_inst from to
+    $inst swapMaster $to
+  }
+
+  set kept 0
+  dict for {name pick} $picks {
+    lassign $pick inst sta_inst from to slacks
+    lassign $slacks hold_before setup_before
+    lassign [instance_slacks $sta_inst] hold setup
+    if {$hold < min($hold_floor, $hold_before)} {
+      $inst swapMaster $from
+      slvt_change $to $from
+      dict set frozen $name 1
+      incr slew_undone
+      puts [format "eco: %s back to %s, hold %.2f ps" $name [$from getName] $hold]
+    } else {
+      lappend swaps [list $name [$from getName] [$to getName]]
+      incr kept
+    }
+  }
+  puts [format "eco: slew round %d, %d drivers over %.1f ps, %d swaps kept of %d" $round [dict size $drivers] \
+    $slew_target $kept [dict size $picks]]
+}
+set slew_swaps [expr {[llength $swaps] - $slew_start}]
+incr undone $slew_undone
+set drivers [slew_violators $slew_limit]
+if {[dict size $drivers]} {
+  puts "eco: [dict size $drivers] drivers still over the slew limit of $slew_limit ps"
+}
+
 set after [slack_table]
 set left [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
 if {[llength $left]} {
@@ -394,7 +467,8 @@ puts $out "Same-footprint swaps on 5_route.odb, func mode with the scan enable f
 puts $out "\nbefore"
 puts $out [slack_header]
 puts $out [join $before \n]
-puts $out "\nafter [llength $swaps] swaps ($setup_swaps for setup, $hold_swaps for hold), $undone undone"
+puts $out "\nafter [llength $swaps] swaps ($setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew),\
+  $undone undone"
 puts $out [slack_header]
 puts $out [join $after \n]
 puts $out [format "\nslvt_area_share %.4f (before %.4f, limit %.2f)" [expr {$slvt_area / $cell_area}] \
