@@ -85,7 +85,9 @@ ungated registers behind a buffer chain at the root until they meet the slowest 
 The lead is the time by which the SRAM pins arrive ahead of the register mean. An earlier SRAM clock takes from the
 setup slack of the address and write data into the macro what it gives to the read data out. Each lead starts at
 20 ps and moves by half the difference of the two worst setup slacks, in two rounds on the placement estimate. It
-never drops by more than the hold slack into the macro allows, and it is clamped to -15 to 60 ps. The record banks
+never drops by more than the hold slack into the macro allows, and it is clamped to -15 to 35 ps. The upper bound
+keeps every SRAM pin inside the 80 ps skew window that the partition's flops span. The taps are placed and
+legalised before they are hung, and each ends on the tree net that left it the smallest error. The record banks
 are tight on the address and write side and have hundreds of ps on the read side, so they take the lower bound. A
 lower lead would make the SRAM pins later still, and they already set the partition's insertion delay (see the
 figures below). The bound was 0 ps up to runs/engine-route-3.rst, whose worst setup path ran into a bank's read

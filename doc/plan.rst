@@ -478,10 +478,12 @@ stays within the same 595 ps (``make clocks-flat`` measures it). Skew must stay 
 
 Inside a partition the SRAM clock pins hang on the register tree, not on a separate macro tree. Each SRAM's lead
 on the register mean is set from the setup slack on both of its sides (address and write data in, read data out),
-never below what keeps hold into the SRAM, and aimed between -15 and 60 ps. The banks' address side wants the
+never below what keeps hold into the SRAM, and aimed between -15 and 35 ps. The banks' address side wants the
 clock later, so they take the lower bound; below it the SRAM pins would become the partition's latest sinks and
-eat into the flat budget. The taps are aimed on the placement estimate and land up to about 20 ps off after
-routing, so the clock report accepts a mean lead of -35 to 60 ps. The top's own flops are delayed to the partitions' mean internal arrival. Each partition's
+eat into the flat budget. The upper bound keeps every SRAM pin within 80 ps of the partition's flops, since the
+skew limit counts SRAM clock pins with the flops: the routed flops span about 62 ps, from 27 ps before their mean
+to 35 ps after it. The taps are aimed on the placement estimate and land up to about 20 ps off after routing, so
+the clock report accepts a mean lead of -35 to 60 ps. The top's own flops are delayed to the partitions' mean internal arrival. Each partition's
 constraints carry the latency its own tree achieves, and the top's tree balances to it.
 
 The tree is built as follows (``flow/ufd_engine/clock.tcl``, ``flow/warta_ufd/clock.tcl``):

@@ -381,3 +381,23 @@ stood that hour; their records say which RTL they read.
      - -
      - -
      - -
+   * - expansion-rate-3
+     - e30b3cd
+     - ufd_engine
+     - the long-list probe on ten cases of three shapes: lowest 0.618
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - engine-route-7
+     - a675000 (synthesis to the tree stage on e6e4bb1 with 3e896c0's clock changes)
+     - ufd_engine
+     - from synthesis to GDS, views, whole sign-off run: SIGNOFF PASS; skew over every sink 70.4 ps
+     - +3.4
+     - 0
+     - +5.2 (FF, both modes)
+     - 0
+     - 0
+     - 5,225.6

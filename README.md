@@ -24,10 +24,17 @@ Our own checks fail on the top's register skew (113.4 ps at SS against 80), the 
 far as it was read, and its attempts stand in signoff/pending and under "Open" below. The DRC markers and the
 flat shift-mode miss are new in this build and have no attempt of their own.
 
+**Main has moved on from release 1.0.** The register ring's synchronizers now run through a ring reset, a CONTROL
+write lost in a ring reset no longer clears flags, and a counter reads zero while the ring side sees a core reset
+(e6e4bb1, each with a failing test). The engine was rebuilt with these changes, with its skew counted over every
+clock sink and a slew repair in the ECO stage, and signed off on a675000 (SIGNOFF PASS, 28 checks,
+runs/engine-route-7.rst). **The top has not been rebuilt on that engine yet**, so every top and flat figure below is
+still release 1.0's, from RTL that predates the ring changes.
+
 ## Targets and results
 
 Every figure in the table comes from the release build, the clean-checkout `make signoff` of commit ff53352
-(runs/clean-signoff-2.rst): its sign-off runs (runs/reports/engine_signoff.txt, runs/reports/top_signoff.txt,
+(runs/clean-signoff-2.rst), or for the engine from its rebuild on a675000 (runs/engine-route-7.rst): its sign-off runs (runs/reports/engine_signoff.txt, runs/reports/top_signoff.txt,
 runs/signoff.csv) and our own checks (runs/reports/*_targets.txt, *_clocks*.txt, *_scan_shift.txt,
 flat_timing_*.txt, ir_sum.txt), unless a row names another run. Both levels' sign-off runs ran the current bench,
 and CI runs it with coverage and mutants at both levels. The SRAM views are typical-only, so every timing, power
@@ -35,28 +42,28 @@ and IR figure that touches an SRAM is an estimate.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| engine setup and hold, extracted, sign-off, both modes | 0 or better | setup +3.5 ps at SS, hold +3.2 ps at FF | runs/reports/engine_signoff.txt |
+| engine setup and hold, extracted, sign-off, both modes | 0 or better | setup +3.4 ps at SS, hold +5.2 ps at FF | runs/engine-route-7.rst |
 | top setup and hold, extracted, sign-off (partitions as their views) | 0 or better | setup +8.5 ps at SS, hold +0.5 ps at FF, both modes | runs/reports/top_signoff.txt |
 | flat setup and hold, extracted, both levels | met at SS and FF | func: setup +3.5 ps at SS, hold +10.2 ps at SS and +0.5 ps at FF; shift: setup +401.2 ps at SS, hold +13.9 ps at SS, **missed** at FF by 1.2 ps on one port path (`edge_ready` to `u_edge_port.skid_valid`) | runs/reports/flat_timing_*.txt |
 | mean cycles per window, 2% workload | at most 800 | 380 | bench run workload |
 | expansions per growth cycle | 1 | 0.618, the lowest over ten 346-vertex rounds of three shapes (0.618 to 0.677, `make expansion-rate`); 0.387 on the workload, whose lists of about ten vertices spend most cycles in fill and drain | runs/expansion-rate-3.rst |
-| cells per partition (estimate) | about 24,000 | 34,630 after synthesis, 38,762 placed and routed; the planned size by unit is in doc/plan.rst | runs/signoff.csv |
+| cells per partition (estimate) | about 24,000 | 33,725 after synthesis, 37,371 placed and routed; the planned size by unit is in doc/plan.rst | runs/signoff.csv, runs/engine-route-7.rst |
 | cells at the top (estimate) | about 15,000 | 28,092 after routing, 14,394 after synthesis; repair adds the buffers for the long link and ring wires (1,365 at global route) | runs/reports/top_targets.txt |
 | SRAMs | 80 | 80 (10 per engine) | |
-| partition utilization | 53% | 54.7% | runs/reports/engine_targets.txt |
-| partition and top outline | about 1:1.2, about 2:1 | 1:1.193, 2.105:1 | runs/reports/engine_targets.txt, runs/reports/top_targets.txt |
-| die area, partition / top | at most 16,700 / 181,700 um2 | 16,225 / 181,648 um2 (618.354 x 293.760 um) | runs/signoff.csv |
+| partition utilization | 53% | 54.8% | runs/engine-route-7.rst |
+| partition and top outline | about 1:1.2, about 2:1 | 1:1.194, 2.105:1 | runs/engine-route-7.rst, runs/reports/top_targets.txt |
+| die area, partition / top | at most 16,700 / 181,700 um2 | 16,100 (138.672 x 116.100 um) / 181,648 um2 (618.354 x 293.760 um) | runs/signoff.csv |
 | channels between partitions | at most 12 um | 11.376 to 12.000 um (11.376 um between columns, 11.52 um at the west edge) | runs/reports/top_targets.txt, doc/floorplan_notes.rst |
-| SLVT share | at most 35% | 3.5% engine, 5.9% top | runs/reports/engine_targets.txt, runs/reports/top_targets.txt |
+| SLVT share | at most 35% | 3.6% engine, 5.9% top | runs/engine-route-7.rst, runs/reports/top_targets.txt |
 | scan chains | at most 300 flops | longest 249 (engine), 256 (top); all 20 engine chains and all 180 chains of the top shift on the final netlists | runs/reports/engine_scan_shift.txt, runs/reports/top_scan_shift.txt |
-| insertion delay in a partition, SS | 350 ps | 291.5 ps to the registers, 320.7 ps to the SRAM pins | runs/reports/engine_clocks.txt |
+| insertion delay in a partition, SS | 350 ps | 279.4 ps to the registers, 295.6 ps to the SRAM pins | runs/engine-route-7.rst |
 | insertion delay flat from the clock pin, SS | 595 ps | 526.7 ps to the partitions' flops and SRAM pins, 528.8 ps to the top's flops, 439.6 ps on ring_clk | runs/reports/top_clocks_flat.txt |
-| skew in a partition, SS / FF | 80 ps | 62.4 / 48.8 ps | runs/reports/engine_clocks.txt |
+| skew in a partition, every `core_clk` sink (flops and SRAM clock pins), SS / FF | 80 ps | 70.4 / 46.1 ps (91.5 ps at SS on release 1.0's engine) | runs/engine-route-7.rst |
 | skew at the top's own registers, SS / FF | 80 ps | **113.4 / 89.1 ps** after routing (45.0 ps at SS on the tree stage's clock routes) | runs/reports/top_clocks.txt, runs/clean-signoff-2.rst |
 | skew across boundaries | 100 ps | **157.4 ps** at SS and **100.4 ps** at FF (from `u_engine3`'s `syn_ready` register to `g_link[3]`'s skid gate) | runs/reports/top_clocks_flat.txt |
-| hold buffers | under 8% of cell area | 3.3% engine, 3.4% top | runs/reports/engine_targets.txt, runs/reports/top_targets.txt |
-| static IR drop, partition / top / sum | 1% / 2% / 3% | engine 0.51% VDD, 0.34% VSS; top 1.66% VDD, 1.92% VSS; sum 2.17% VDD, 2.25% VSS (`make ir-sum`) (estimates, typical SRAM power) | runs/reports/ir_sum.txt, runs/reports/top_signoff.txt |
-| engine power on the workload | | 61.6 mW (estimate) | runs/signoff.csv |
+| hold buffers | under 8% of cell area | 2.7% engine, 3.4% top | runs/engine-route-7.rst, runs/reports/top_targets.txt |
+| static IR drop, partition / top / sum | 1% / 2% / 3% | engine 0.60% VDD, 0.34% VSS (runs/engine-route-7.rst); top 1.66% VDD, 1.92% VSS; sum 2.17% VDD, 2.25% VSS with release 1.0's engine (0.51% VDD) (`make ir-sum`) (estimates, typical SRAM power) | runs/reports/ir_sum.txt, runs/reports/top_signoff.txt |
+| engine power on the workload | | 61.6 mW (estimate) | runs/signoff.csv, runs/engine-route-7.rst |
 | coverage, lines / branches | 90% | 100% / 99.8% at both levels | `make bench` |
 | mutants caught, all / control | 85% / 70% | 90% / 90% (top; survivors 1, 4, 16, 92 and 100, as in runs/mutants-4.rst), 93% / 80% (engine); survivors argued in runs/mutants-3.rst | runs/reports/top_signoff.txt, runs/reports/engine_signoff.txt |
 
@@ -73,19 +80,22 @@ Closed:
 - Reference model, generated cases, the bank-map proof, and both Murphi models (`make model`).
 - RTL of both levels at full size, lint-clean. RTL freeze stands at commit 9266368; every later change names its
   failing run in its commit (the find unit's checks, the streamer's odd last address, and the window offer and root
-  find for the expansion rate, runs/expansion-rate-2.rst). The twelve bench runs pass on both levels, with coverage
+  find for the expansion rate, runs/expansion-rate-2.rst; the ring's synchronizers, flag clear and counter reads,
+  e6e4bb1). The twelve bench runs pass on both levels, with coverage
   and mutants, in CI. The dense run also sends merge bursts that hold a ready union with U1 empty (tests/cases/
   merge_burst.hex), and the three that expose it run in every engine, so sign-off's draw now catches the top's
   mutant 98 (runs/mutants-4.rst).
-- Own checks: scan shift simulation, four-state reset simulation in Icarus, the long-list expansion rate, target
+- Own checks: scan shift simulation, four-state reset simulation in Icarus, the long-list expansion rate, the
+  crossing simulation with delayed synchronizer inputs (`make crossing-sim`), target
   report, clock report, flat timing, the IR sum, the assembled GDS check and the correlation of the partition's
   views against flat timing, each seen to fail on a bad input.
 - The flow from RTL to GDS (`make gds-LEVEL`), with an ECO stage of same-footprint Vt swaps for setup and hold on the
   routed database (and at the top a balance of the partition clock pins by the same swaps), and the hand-off views
   of both levels (`make views`).
-- The engine: rebuilt from synthesis in the release's clean-checkout `make signoff` (runs/clean-signoff-2.rst),
-  routed without violations, and signed off whole (SIGNOFF PASS, 27 checks), as in runs/clean-signoff-1.rst and on
-  two earlier machines (runs/engine-route-5.rst, runs/engine-route-6.rst). Detailed routing takes a slightly
+- The engine: rebuilt from synthesis with the ring changes on a675000 (runs/engine-route-7.rst), routed without
+  violations, and signed off whole (SIGNOFF PASS, 28 checks), as in the release build (runs/clean-signoff-2.rst),
+  runs/clean-signoff-1.rst and on two earlier machines (runs/engine-route-5.rst, runs/engine-route-6.rst). Its skew
+  over every `core_clk` sink, SRAM clock pins included, is 70.4 ps at SS and 46.1 ps at FF. Detailed routing takes a slightly
   different course on each machine. Its own clock, target, scan and reset checks pass on every build.
 - The top of release 1.0, on the 44 um strip: setup and hold met at sign-off in both modes (+8.5 ps at SS, +0.5 ps
   at FF), static IR within its 2%, and the gate-level simulation, bench, coverage, mutants (90% / 90%), equivalence and
@@ -100,6 +110,18 @@ Closed:
 Open (signoff/pending lists every miss with its figure, cause and attempts):
 
 - Release 1.0 (ff53352) is not signed off. Its top ends SIGNOFF OPEN and three own checks fail.
+- The top has not been rebuilt with the ring changes and on the engine of a675000, so it has no sign-off run on the
+  current RTL. Its stages up to global routing were started; its detailed routing takes about three hours, and a
+  full `make signoff` from a clean checkout, engine included, about six.
+- The ring's counter reads across a core reset rest on the reset bit reaching its synchronizer before any Gray bit
+  of the counters that it clears a core cycle later. Both crossings are bounded to 1.0 ns, which leaves 111 ps less
+  the clock skew between the reset flop and the counter flops. No constraint or check of ours bounds that skew
+  difference. On the routed engine the reset-bit path takes about 240 ps at SS (a shift-mode setup slack of 726 ps
+  against the 1.0 ns bound, runs/engine-route-7.rst).
+- A ring access served by a node after the fall of `ring_rst_n` but before that node's own ring reset (by the top's
+  node on the first two edges after the fall, by an engine's node on the first three) takes effect while its
+  response is lost. doc/interface.rst does
+  not say whether a word lost in a ring reset has acted.
 - Top register skew 113.4 ps at SS and 89.1 ps at FF against 80, and crossing skew 157.4 ps at SS and 100.4 ps at
   FF against 100. The tree stage leaves 45.0 ps at SS on its clock routes. Detailed routing then makes long branch
   nets 20 to 30 ps faster (the branch to `g_link[3]`) or slower (below `g_link[5]`) than those routes, and the
