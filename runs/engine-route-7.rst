@@ -95,5 +95,6 @@ Not done
 
 The top was not rebuilt on this engine in this run. Its stages up to global routing ran on a675000 at ``THREADS=14``: placement 336 s, tree 547 s, global route 1,885 s. On the global routes setup stood at
 -99.41 ps before repair and +0.60 ps after (+12.40 in runs/clean-signoff-2.rst), and hold at +10.00 ps after 290
-delay cells in two rounds (235 there). Its detailed routing takes about three hours and was not completed. Until the top is rebuilt and signed off on this engine, the
+delay cells in two rounds (235 there). Its detailed routing was started at ``THREADS=14`` and stopped in its second pass, for lack of time. The first
+pass ended at 27,318 violations after 50 minutes (26,629 in runs/clean-signoff-2.rst). Until the top is rebuilt and signed off on this engine, the
 top's figures and runs/reports/ remain those of runs/clean-signoff-2.rst, whose RTL predates the ring mends.
