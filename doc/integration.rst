@@ -789,23 +789,24 @@ Known limits
 
 signoff/pending lists every open miss with its figure. For the chip these matter:
 
-- Release 1.0 (ff53352, runs/clean-signoff-2.rst) is not signed off. The engine passes its sign-off run, and the
-  top's run ends SIGNOFF OPEN with setup and hold met (+8.5 ps at SS, +0.5 ps at FF) and the misses below on
-  pending rows. The rest of this note gives figures of runs/clean-signoff-1.rst where it names that run.
-- Detailed routing of the release's top ended with 43 markers, among them 6 LVS shorts and 2 M4.S.2 DRC markers.
-  17 markers and both DRC markers lie in the strip at x = 445 to 446 um, y = 41 to 42 um, below ``u_engine2``. 25
-  lie on partition edges, six of them M5 and M6 shorts of ``engine_ring_in_data`` with ``u_engine0`` at its east
-  edge (x = 152.7 um). The DRC deck ran on 372 of the die's 1,860 windows (runs/reports/top_signoff.txt).
-- 10 pins of the top are over their slew limit at SS (6 at TT and at FF), worst ``place14623/A`` at 411.2 ps
-  against 320 ps, at the strip's first buffers after far partition outputs.
-- Flat timing of the release meets the functional mode at SS and FF (setup +3.5 ps at SS, hold +0.5 ps at FF) and
-  misses hold in shift mode at FF by 1.2 ps on one port path, ``edge_ready`` to ``u_edge_port.skid_valid``
-  (runs/reports/flat_timing_shift_FF.txt). The input delay of that port follows the tree's mean arrival, and the
-  register's clock arrives 39.5 ps later.
-- The top's registers skew by 113.4 ps at SS and 89.1 ps at FF against 80, and the crossing skew is 157.4 ps at SS
-  and 100.4 ps at FF against 100 (runs/reports/top_clocks.txt, runs/reports/top_clocks_flat.txt). The
-  ``core_clk`` partition pins meet their 245 ps budget (219.5 to 227.8 ps at SS). 12 of the strip's clock pins are
-  over the 60 ps clock slew limit at TT, worst 93.5 ps at ``g_link[5].u_edge_link.out_data[15]``.
+- Neither release 1.0 (ff53352, runs/clean-signoff-2.rst) nor the build of bd5112b on the ring changes
+  (runs/clean-signoff-3.rst) is signed off. In the latter the engine passes its sign-off run, and the top's run has
+  setup and hold met (+10.4 ps at SS, +1.1 ps at FF) and the misses below on pending rows. The rest of this note
+  gives figures of runs/clean-signoff-1.rst where it names that run.
+- Detailed routing of that top ended with 127 markers, among them 38 shorts, 11 LVS shorts and 4 M4.S.2 DRC
+  markers. 100 markers and every DRC marker lie within 2 um of ``u_engine0``'s south-east corner (x = 152.0 to
+  153.9 um, y = 44.9 to 47.1 um), where engine 0's ring outputs run down the channel to repair buffers at its
+  mouth in the strip and back up to ``u_engine1``'s ring inputs. 21 lie on partition edges and 6 at the strip's
+  VSS rail. The DRC deck ran on 372 of the die's windows (runs/reports/top_signoff.txt).
+- 4 pins of the top are over their slew limit at SS, TT and FF, worst ``place14323/A`` at 368.6 ps against 320 ps
+  at SS, at the strip's first buffers after far partition outputs.
+- Flat timing meets both modes at SS and FF (functional hold +1.1 ps and shift hold +4.1 ps at FF,
+  runs/reports/flat_timing_summary.txt).
+- The top's registers skew by 76.2 ps at SS and 70.1 ps at FF, within 80, and the crossing skew is 157.5 ps at SS
+  against 100 (87.8 ps at FF), from ``u_engine0``'s ``edge_valid`` register to ``g_link[0]``'s output clock gate
+  (runs/reports/top_clocks.txt, runs/reports/top_clocks_flat.txt). The ``core_clk`` partition pins meet their
+  245 ps budget (200.2 to 212.4 ps at SS). 23 of the strip's clock pins are over the 60 ps clock slew limit at TT,
+  worst 123.4 ps at ``g_link[4].u_edge_link.out_data[68]``.
 - The expansion rate on long lists is 0.618 against one expansion a cycle, the lowest over ten 346-vertex rounds of
   three shapes (0.618 to 0.677, runs/expansion-rate-3.rst), after three attempts (runs/expansion-rate-1.rst,
   runs/expansion-rate-2.rst). The bank read ports limit the lone-defect list, and squashed steps and the forwarding
@@ -814,5 +815,5 @@ signoff/pending lists every open miss with its figure. For the chip these matter
 - Each engine's flag-clear toggle is reset only by a core reset at least 4 ``ring_clk`` cycles long (see Resets).
 - The reset simulation (``make reset-sim``) covers power-on reset only, on the RTL as Yosys elaborates it.
 - Mutant survivors of the top's sign-off run on the current RTL (1, 4, 16, 92 and 100, in runs/top-route-6.rst and
-  again in runs/clean-signoff-1.rst and runs/clean-signoff-2.rst) are not yet argued.
+  again in runs/clean-signoff-1.rst, runs/clean-signoff-2.rst and runs/clean-signoff-3.rst) are not yet argued.
 - The SRAM views are typical only and their GDS cells are empty.

@@ -401,3 +401,13 @@ stood that hour; their records say which RTL they read.
      - 0
      - 0
      - 5,225.6
+   * - clean-signoff-3
+     - bd5112b (engine and the top's stages to global routing built on a675000, same inputs)
+     - both
+     - make signoff: engine SIGNOFF PASS, top SIGNOFF FAIL (routing items without a pending row; OPEN once re-keyed)
+     - +3.4 engine, +10.4 top
+     - 0
+     - +5.2 engine, +1.1 top (FF)
+     - 0
+     - engine 0; top 127 routing markers, 4 DRC markers
+     - 5,225.6 engine, 4,366.0 top

@@ -16,17 +16,17 @@ ufd_engine,timed_endpoints,22060
 ufd_engine,wire_length_um,258162
 warta_ufd,bench_expansions_per_cycle,0.387
 warta_ufd,bench_window_cycles,380
-warta_ufd,cell_area_um2,4355.94
-warta_ufd,core_area_um2,177726
-warta_ufd,die_area_um2,181648
+warta_ufd,cell_area_um2,4366.04
+warta_ufd,core_area_um2,176938
+warta_ufd,die_area_um2,180853
 warta_ufd,excepted_endpoints,744
 warta_ufd,exceptions,17
-warta_ufd,hold_slack_ns,0.000539
+warta_ufd,hold_slack_ns,0.001125
 warta_ufd,max_delays_ns,1
 warta_ufd,multicycles,3
 warta_ufd,period_ns,1.111
-warta_ufd,power_mw,496.733
-warta_ufd,setup_slack_ns,0.008529
-warta_ufd,synth_cells,14394
+warta_ufd,power_mw,496.16
+warta_ufd,setup_slack_ns,0.010428
+warta_ufd,synth_cells,14298
 warta_ufd,timed_endpoints,23798
-warta_ufd,wire_length_um,885112
+warta_ufd,wire_length_um,880236
