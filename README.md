@@ -32,8 +32,8 @@ below.
 
 ## Targets and results
 
-Every figure in the table comes from the release build, the clean-checkout `make signoff` of commit ff53352
-(runs/clean-signoff-3.rst, `make signoff` of bd5112b, whose engine database comes from runs/engine-route-7.rst): its sign-off runs (runs/reports/engine_signoff.txt, runs/reports/top_signoff.txt,
+Every figure in the table comes from `make signoff` of bd5112b (runs/clean-signoff-3.rst), whose engine database
+comes from runs/engine-route-7.rst: its sign-off runs (runs/reports/engine_signoff.txt, runs/reports/top_signoff.txt,
 runs/signoff.csv) and our own checks (runs/reports/*_targets.txt, *_clocks*.txt, *_scan_shift.txt,
 flat_timing_*.txt, ir_sum.txt), unless a row names another run. Both levels' sign-off runs ran the current bench,
 and CI runs it with coverage and mutants at both levels. The SRAM views are typical-only, so every timing, power
