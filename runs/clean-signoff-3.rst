@@ -160,9 +160,19 @@ registers spread 76.4 ps at SS already after the balance in the ECO stage. No ru
 the routed branches agree with the tree stage's estimate this time, so the margin (3.8 ps at SS) is not argued to
 hold on another build.
 
+Views and correlation
+---------------------
+
+``make views THREADS=14`` and ``make correlation THREADS=14`` ran on this build after the sign-off steps (under ten
+minutes together). The assembled-GDS check passed 154 items with none failed (runs/reports/views_check.txt; 169
+in runs/clean-signoff-2.rst, where more cell masters were in use). The views read within 11.1 ps pessimistic
+(shift-mode port hold at SS) and 59.8 ps optimistic (setup between engines at SS) of flat timing
+(runs/reports/correlation.txt; 13.7 and 58.6 ps in runs/clean-signoff-2.rst). With the views, our correlation script
+reads shift-mode port hold at FF as -1.1 ps (-5.9 ps in runs/clean-signoff-2.rst), where flat timing reads +6.0 ps
+and sign-off's slack check, which also times the top with the views, read +1.1 ps. Why the two readings with the
+views differ was not read.
+
 Not done
 --------
 
-``make views`` and ``make correlation`` were not run on this build; runs/reports/views_check.txt and
-runs/reports/correlation.txt remain those of runs/clean-signoff-2.rst. No physical change was tried on the routing,
-slew or crossing-skew misses in this run.
+No physical change was tried on the routing, slew or crossing-skew misses in this run.

@@ -103,9 +103,9 @@ Closed:
   Scan shift (180 chains), reset simulation, the target report, the IR sum and flat timing in both modes pass. The
   top's register skew meets 80 ps (76.2 ps at SS, 70.1 ps at FF), the partition clock pins meet their 245 ps budget
   (200.2 to 212.4 ps at SS) and the flat insertion limits are met.
-- `make views` and `make correlation` on the release build (runs/clean-signoff-2.rst; not yet run on
-  runs/clean-signoff-3.rst): the assembled-GDS check passed 169 items (runs/reports/views_check.txt), and the views
-  read within 13.7 ps pessimistic and 58.6 ps optimistic of flat timing (runs/reports/correlation.txt).
+- `make views` and `make correlation` on the build of runs/clean-signoff-3.rst: the assembled-GDS check passed 154
+  items (runs/reports/views_check.txt), and the views read within 11.1 ps pessimistic and 59.8 ps optimistic of
+  flat timing (runs/reports/correlation.txt). The largest optimism stays on setup between engines (+59.8 ps at SS).
 - CI (`.ci/run`).
 
 Open (signoff/pending lists every miss with its figure, cause and attempts):
